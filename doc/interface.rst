@@ -1,0 +1,467 @@
+Sagunto-TSC interface
+=====================
+
+This manual gives everything that is seen at the ports of ``sagunto_tsc`` and
+of its lane partition ``tsc_lane``, and every register of the AXI4-Lite port.
+Times are in core clock cycles (1.000 ns) unless a clock is named. Samples and
+coefficients are two's complement. Bit 0 is the least significant bit.
+
+Frames and samples
+------------------
+
+A frame is one core cycle of converter data: eight 12-bit samples, sample
+``n`` (0 to 7) from converter channel ``n``. In the full-rate sequence
+``x[i]`` at 8 GS/s, sample ``n`` of frame ``f`` is ``x[8f + n]``. Lane ``k``
+(0 to 3) takes converter channels ``k`` and ``k + 4``, which are its local
+channels 0 and 1, and produces samples ``k`` and ``k + 4`` of every stage.
+
+Top-level ports
+---------------
+
+Clocks and resets
+^^^^^^^^^^^^^^^^^
+
+All resets are active low and asynchronous at the pins. Each is synchronized
+inside the block in its own domain and stretched to at least four cycles of
+that domain.
+
+================  =====  ======  =============================================
+port              dir    width   description
+================  =====  ======  =============================================
+``core_clk``      in     1       1.000 GHz core clock, south edge
+``core_rst_n``    in     1       core domain reset
+``adc0_clk`` ..   in     1       sub-ADC output clocks, 1.000 GHz, unknown
+``adc7_clk``                     phase, asynchronous to ``core_clk``
+``adc_rst_n``     in     1       reset of the eight sub-ADC capture domains
+``s_axi_aresetn`` in     1       reset of the configuration domain
+``cfg_clk_out``   out    1       ``cfg_clk`` (core clock divided by two); the
+                                 AXI master runs on it
+``tx_clk``        in     1       1.000 GHz transmit clock, west edge,
+                                 asynchronous to all others
+``tx_rst_n``      in     1       reset of the pass-through
+``scan_clk``      in     1       100 MHz scan shift clock
+``test_mode``     in     1       1 selects ``scan_clk`` at every clock root
+``scan_en``       in     1       1 shifts the scan chains and opens every
+                                 clock gate
+``scan_in``       in     20      scan chain inputs; bits ``4k+3:4k`` are lane
+                                 ``k``'s chains, bits 19:16 the top's
+``scan_out``      out    20      scan chain outputs, numbered as ``scan_in``
+================  =====  ======  =============================================
+
+Converter and output
+^^^^^^^^^^^^^^^^^^^^
+
+=====================  =====  ======  ========================================
+port                   dir    width   description
+=====================  =====  ======  ========================================
+``adcN_data`` (N 0-7)  in     12      sub-ADC word, on ``adcN_clk``
+``adcN_valid``         in     1       word valid, on ``adcN_clk``
+``dout_data``          out    96      corrected frame: sample ``n`` at bits
+                                      ``12n+11:12n``; zero while
+                                      ``dout_valid`` is low
+``dout_valid``         out    1       ``dout_data`` holds a corrected frame
+``tdd_rx_en``          in     1       TDD receive enable, on ``core_clk``
+=====================  =====  ======  ========================================
+
+Pass-through
+^^^^^^^^^^^^
+
+=============  =====  ======  ================================================
+port           dir    width   description
+=============  =====  ======  ================================================
+``dac_in``     in     256     DAC sample bus, on ``tx_clk``
+``dac_out``    out    256     ``dac_in`` two ``tx_clk`` cycles later; zero
+                              while the pass-through is in reset
+=============  =====  ======  ================================================
+
+AXI4-Lite
+^^^^^^^^^
+
+The port is an AXI4-Lite slave on ``cfg_clk_out`` with a 16-bit byte address
+and 32-bit data. It has no protection signals. Addresses are word aligned;
+address bits 1:0 are ignored.
+
+=================  =====  ======
+port               dir    width
+=================  =====  ======
+``s_axi_awaddr``   in     16
+``s_axi_awvalid``  in     1
+``s_axi_awready``  out    1
+``s_axi_wdata``    in     32
+``s_axi_wstrb``    in     4
+``s_axi_wvalid``   in     1
+``s_axi_wready``   out    1
+``s_axi_bresp``    out    2
+``s_axi_bvalid``   out    1
+``s_axi_bready``   in     1
+``s_axi_araddr``   in     16
+``s_axi_arvalid``  in     1
+``s_axi_arready``  out    1
+``s_axi_rdata``    out    32
+``s_axi_rresp``    out    2
+``s_axi_rvalid``   out    1
+``s_axi_rready``   in     1
+=================  =====  ======
+
+Converter contract
+------------------
+
+The eight sub-ADCs share one sampling source, so every ``adcN_clk`` has the
+same frequency and a fixed, unknown phase. After ``adc_rst_n`` rises, the
+converter raises ``adcN_valid`` in all eight channels on the same frame and
+keeps it high until the next adc reset. The rise must come at least 8 cycles
+of ``adcN_clk`` after ``adc_rst_n`` rises. That covers the two-stage reset
+synchronizer, the four-cycle stretch and one cycle of spread between the
+eight domains. A channel whose ``adcN_valid`` is already high in its first
+cycle out of reset never starts, and sets its ``valid_early`` status bit.
+
+Each FIFO write side starts at the rising edge of ``adcN_valid`` and then
+writes one word every ``adcN_clk`` cycle. The first word written is the word
+that arrives with the rising edge. After that rise the valid input is not
+looked at until the next adc reset.
+
+Data path
+---------
+
+Correction cascade
+^^^^^^^^^^^^^^^^^^
+
+Three FIR stages run in each lane, and each produces two outputs per cycle:
+samples ``k`` and ``k + 4`` of its stage. The stream that a stage filters has
+sample spacing ``d``: 4 for stage 1 (samples ``k`` and ``k + 4``), 2 for
+stage 2 (the samples of the parity of ``k``) and 1 for stage 3 (all
+samples). With ``s`` the input of the stage, ``c`` the active set that the
+output uses, ``T`` taps and ``H = T / 2``, the output at full-rate index
+``i`` is
+
+.. code-block:: text
+
+   acc  = sum(j = 0 .. T-1) c[j] * s[i + (j - H) * d]  +  512
+   y[i] = saturate_12(acc >>> 10)
+
+The shift is arithmetic, so the rounding is half up. ``saturate_12`` limits
+the result to -2048 .. 2047. With the planned 8 taps, tap ``j`` applies to
+offset ``j - 4``, so the window of each output spans four stream samples
+before it and three after it.
+
+Coefficients are Q2.10 (1024 is 1.0). Stage 1 has two sets: set 0 for the
+samples of local channel 0 (sample ``k``) and set 1 for local channel 1
+(sample ``k + 4``). Stages 2 and 3 have one set each. After a core reset
+every set, active and shadow, is the identity: tap ``H`` is 1024 and every
+other tap is 0. The block then passes every sample through unchanged.
+
+The input of stage 1 is the FIFO output (raw samples). The input of stage 2
+is the stage 1 output and of stage 3 the stage 2 output. ``dout_data`` holds
+the stage 3 output.
+
+Validity
+^^^^^^^^
+
+A frame read from the FIFOs is valid when the read side has started and the
+receive enable was high when it was read. A stage output of frame ``f`` is valid only
+if every input frame from ``f - B`` to ``f + A`` is valid, with
+``B = ceil(H * d / 8)`` and ``A = floor((7 + (H - 1) * d) / 8)``. These are
+the frames that the windows of the stage reach in any lane. With 8 taps they
+are frames ``f-2`` to ``f+2`` for stage 1 and ``f-1`` to ``f+1`` for stages 2
+and 3. ``dout_valid`` is the validity of the stage 3 output. Outside a valid
+frame ``dout_data`` is zero.
+
+Latency
+^^^^^^^
+
+For the earliest channel, the latency from the sub-ADC capture register to
+the output register is 20 cycles, whatever the number of taps. The FIFO adds 7 of them (input register,
+write, a fill of 3 behind the latest channel, and up to 2 for phase and
+synchronizer spread), stage 1 four, each exchange one, stages 2 and 3 three
+each, and the output register one. The limit is 26.
+
+Alignment and start
+^^^^^^^^^^^^^^^^^^^
+
+The sixteen FIFOs have one read pointer, held in every lane and loaded in all
+of them by one start from the top. The top starts the read side when every
+channel's writer is running, after the synchronized write pointers have
+settled for four cycles. The loaded value is the write pointer that the
+lowest channel will have reached on the cycle of the first read, less a fill
+of 3: the top adds the fixed number of cycles between the sampling of the
+synchronized pointers and the first read, modulo 32, before it subtracts the
+fill. This rule holds for every start: the first one, after a core reset
+alone and after an adc reset. If the synchronized pointers of the eight
+channels differ by more than 2 at a start, the start still happens and the
+``align_error`` status bit is set.
+
+After a start the pointer advances every cycle. A read of a FIFO whose
+synchronized fill (write pointer less read pointer, modulo 32) is 0 or 24
+and above sets ``fifo_underflow``; a fill from 17 to 23 sets
+``fifo_overflow``. Both are sticky per channel.
+
+Receive slots
+^^^^^^^^^^^^^
+
+``tdd_rx_en`` is captured by a register beside its pin and retimed by a
+second register. Frames read while the retimed enable is low are invalid.
+The root clock gate stops the FIR stages of every lane 16 cycles after the
+retimed enable falls, which is after the last valid frame has reached the
+output register. It opens on the cycle after the retimed enable rises. The
+FIFO read side, the coefficient registers, the output register and all
+control logic run on ungated clocks, so the FIFOs keep draining and
+alignment is kept through a transmit slot. ``dout_valid`` returns when the
+windows hold only new frames.
+
+Capture and estimator inputs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each lane also delivers its raw samples ``k`` and ``k + 4`` delayed so that
+they belong to the same frame as its stage 3 output in the same cycle. The
+capture buffers and the estimator take frames whose stage 3 output is valid,
+and nothing else.
+
+Resets of one domain
+--------------------
+
+=========================  ===================================================
+reset                      effect
+=========================  ===================================================
+``core_rst_n`` alone       Stops ``cfg_clk`` and ``cfg_clk_out`` low, so the
+                           configuration domain and the AXI master freeze
+                           and keep their state. Every core-domain register
+                           resets: the read side, the FIR pipelines, the
+                           coefficients (to the identity), the load engine,
+                           the capture and estimator control, the status
+                           bits and the output (``dout_valid`` low). The FIFO
+                           writers run on. After the reset the read side
+                           restarts by the start rule, with no adc reset.
+``adc_rst_n`` alone        Resets the capture registers and FIFO write sides
+                           of all channels. The core domain sees the reset
+                           through its own synchronizer, drops
+                           ``dout_valid`` and stops the read side. The
+                           writers restart at the next rise of the valid
+                           inputs, and the read side restarts by the start
+                           rule.
+``s_axi_aresetn`` alone    Resets the register file. The port accepts no
+                           address or data (ready low) and gives no response
+                           while the reset lasts. A transfer in flight is
+                           lost. The core domain keeps running with the
+                           configuration it had, so a load, capture or
+                           estimation that has started completes.
+``tx_rst_n`` alone         Clears both pass-through stages, so ``dac_out`` is
+                           zero from the second ``tx_clk`` edge of the reset
+                           until two edges after its end.
+=========================  ===================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``dout_valid`` is low during a core or adc reset and until the next start,
+the AXI ready outputs are low during the configuration reset, and the
+pass-through outputs zero during its reset.
+
+A configuration reset needs ``core_clk`` to run. A low ``s_axi_aresetn`` is
+also recorded by a core clock register that runs during a core reset, and the
+configuration domain is then held in reset until at least four ``cfg_clk``
+edges have passed after the divider starts. So releasing both resets
+together at power-up resets the register file. The minimum length of a
+configuration reset while ``core_clk`` runs is 4 core cycles.
+
+Lane partition ports
+--------------------
+
+``tsc_lane`` has its ``adc`` ports on its south edge and every other port on
+its north edge. Every core-domain input other than ``coef_swap``, the clocks,
+the resets and the scan ports is registered on ``core_clk`` before use. Every
+output is driven directly by a register.
+
+===================  =====  ======  ===========================================
+port                 dir    width   description
+===================  =====  ======  ===========================================
+``core_clk``         in     1       ungated core clock
+``rx_clk``           in     1       core clock behind the root gate
+``shadow_clk``       in     1       core clock behind this lane's shadow gate
+``adc0_clk``,        in     1       local channel clocks (scan mux in the top)
+``adc1_clk``
+``adc0_data``,       in     12      local channel words
+``adc1_data``
+``adc0_valid``,      in     1       local channel valids
+``adc1_valid``
+``adc_rst_n``        in     1       raw adc reset, synchronized per channel
+``core_rst_n``       in     1       synchronized core reset from the top's
+                                    pipeline
+``lane_index``       in     2       ``k``; tied at the top
+``rx_enable``        in     1       retimed receive enable
+``read_load``        in     1       start: load the read pointer
+``read_pointer``     in     5       value loaded on a start
+``wr_pointer``       out    10      synchronized binary write pointers:
+                                    channel 0 at 4:0, channel 1 at 9:5
+``writer_running``   out    2       synchronized writer-started flags
+``fifo_overflow``    out    2       sticky, per local channel
+``fifo_underflow``   out    2       sticky, per local channel
+``valid_early``      out    2       sticky until the next adc reset
+``status_clear``     in     1       clears overflow and underflow
+``coef_write``       in     1       write a shadow set
+``coef_select``      in     2       0: stage 1 set 0, 1: stage 1 set 1,
+                                    2: stage 2, 3: stage 3
+``coef_data``        in     12T     tap ``j`` at bits ``12j+11:12j``
+``coef_swap``        in     1       copy every shadow set to its active set;
+                                    not registered in the lane
+``s1_data``          out    24      stage 1 output, sample ``k`` at 11:0,
+                                    sample ``k + 4`` at 23:12
+``s1_peer``          in     24      stage 1 output of lane ``k xor 2``
+``s2_data``          out    24      stage 2 output, same packing
+``s2_peers``         in     72      stage 2 outputs of the other three lanes
+                                    in rising lane order: the lowest at 23:0
+``s3_data``          out    24      stage 3 output, same packing
+``s3_valid``         out    1       validity of ``s3_data``
+``raw_data``         out    24      raw samples of the frame in ``s3_data``
+``scan_in``          in     4       scan chain inputs
+``scan_out``         out    4       scan chain outputs
+``scan_en``          in     1       scan shift enable
+===================  =====  ======  ===========================================
+
+Lane timing at the core clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The cycle numbers below count core clock edges inside the lane.
+
+* ``wr_pointer`` at edge ``e`` is the binary form of the Gray write pointer
+  that the first synchronizer stage sampled at edge ``e - 2``.
+* ``read_load`` and ``read_pointer`` are registered at edge ``e``. At edge
+  ``e + 1`` the read pointer register holds ``read_pointer``, and at edge
+  ``e + 2`` the FIFO output register holds the word at that address.
+* A frame is in the FIFO output register at edge ``t``. Its stage 1 output is
+  in ``s1_data`` at ``t + 4``, its stage 2 output in ``s2_data`` at
+  ``t + 8``, and its stage 3 output in ``s3_data`` with ``s3_valid`` and
+  ``raw_data`` at ``t + 12``. The top's output register holds it at
+  ``t + 13``.
+* ``coef_write`` with ``coef_select`` and ``coef_data`` registered at edge
+  ``e`` writes the shadow set at edge ``e + 1`` on ``shadow_clk``.
+* ``coef_swap`` high before edge ``e`` makes every active set equal its
+  shadow set from edge ``e`` on.
+* ``rx_enable`` registered at edge ``e`` marks the frame that reaches the
+  FIFO output register at edge ``e + 1``.
+
+Coefficient swap timing
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Every FIR of every lane switches at the same edge. Because the stages work on
+different frames at that edge, the frame at which a stage first uses the new
+set differs by stage. If stage 1 first uses the new set for frame ``g``,
+stage 2 does so for frame ``g - 4`` and stage 3 for frame ``g - 8``. Outputs
+of frames ``g - 8`` to ``g - 1`` therefore mix old and new sets in a fixed,
+lane-independent way.
+
+Register map
+------------
+
+Registers are 32 bits wide. RW registers honour ``s_axi_wstrb`` per byte.
+Writes to RO registers are ignored and answered OKAY. A write to a command
+register (WO) acts whatever the strobes, and such a register reads as zero.
+An access to an address that is not listed is answered SLVERR, with read
+data zero. Every field not listed reads zero.
+
+=======  ================  ====  ============================================
+offset   name              type  fields
+=======  ================  ====  ============================================
+0x0000   ``ID``            RO    0x54534301
+0x0004   ``STATUS``        RO/   see below
+                           W1C
+0x0008   ``TAPS``          RO    [3:0] taps per FIR; [8] 1 when a set takes
+                                 two table words
+0x0010   ``COEF_INDEX``    RW    [7:0] table word for ``COEF_WRITE``
+0x0014   ``COEF_DATA0``    RW    table word bits 31:0
+0x0018   ``COEF_DATA1``    RW    table word bits 63:32
+0x001C   ``COEF_DATA2``    RW    table word bits 95:64
+0x0020   ``COEF_WRITE``    WO    writes ``COEF_DATA2..0`` to table word
+                                 ``COEF_INDEX``
+0x0024   ``LOAD``          WO    [7:0] base word: loads every shadow set
+                                 from the table
+0x0028   ``SWAP``          WO    requests a coefficient swap
+0x0030   ``EST_CONTROL``   RW    [4:0] ``N``, 4 to 16 (other values act as
+                                 the nearest); [8] source, 0 raw, 1 corrected
+0x0034   ``EST_START``     WO    starts an estimation of ``2^N`` frames
+0x0038   ``CAP_START``     WO    starts a capture of 512 frames
+0x0080   ``EST_LO`` p      RO    accumulator ``p`` bits 31:0, at
+                                 ``0x80 + 8p`` (p 0 to 7)
+0x0084   ``EST_HI`` p      RO    accumulator ``p`` bits 39:32, sign
+                                 extended, at ``0x84 + 8p``
+0x2000   table window      RO    table word ``w`` bits ``32s+31:32s`` at
+                                 ``0x2000 + 16w + 4s`` (s 0 to 2; s 3 reads
+                                 zero)
+0x4000   capture window    RO    capture word ``w`` of lane ``k`` bits
+                                 ``32s+31:32s`` at ``0x4000 + 0x1000k +
+                                 16w + 4s``
+=======  ================  ====  ============================================
+
+``STATUS`` fields:
+
+=======  ==================  ====  ==========================================
+bits     name                type  meaning
+=======  ==================  ====  ==========================================
+7:0      ``fifo_overflow``   W1C   per converter channel
+15:8     ``fifo_underflow``  W1C   per converter channel
+23:16    ``valid_early``     RO    per converter channel, until adc reset
+24       ``align_error``     W1C   pointer spread above 2 at a start
+25       ``started``         RO    the read side runs
+26       ``load_busy``       RO    a load or a table write is in progress
+27       ``swap_pending``    RO    a swap waits for the load engine
+28       ``cap_busy``        RO    a capture is in progress
+29       ``cap_done``        RO    a capture has completed since its start
+30       ``est_busy``        RO    an estimation is in progress
+31       ``est_done``        RO    an estimation has completed since its
+                                   start
+=======  ==================  ====  ==========================================
+
+Coefficient table and load
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A table word holds tap ``j`` at bits ``12j+11:12j``. With more than 8 taps a
+set takes two words (taps 0 to 7, then the rest) and the table holds 128
+sets. A load copies 16 sets, in order, from the table words starting at the
+base: the set at position ``4k + s`` goes to lane ``k``, select ``s``. The
+table address wraps at 256.
+
+The load engine is idle only when the last set has been written into its
+lane's shadow registers, which includes the top's output register, the lane
+input register and the shadow register cycle. ``load_busy`` covers that whole
+time.
+
+Requests that meet
+^^^^^^^^^^^^^^^^^^
+
+=============================  ==============================================
+requests                       outcome
+=============================  ==============================================
+table write during a load      The write waits until the load has read its
+                               last word, so the load reads the table as it
+                               was when the load started.
+swap during a load             The swap waits until the load engine is idle
+                               and then acts. Every set is new.
+load during a load             The second load waits and runs after the
+                               first; ``LOAD`` holds one pending request.
+swap while a swap is pending   The requests merge into one swap.
+capture write against an AXI   The capture write takes the SRAM; the read
+read of that capture           waits for the next free cycle (at most two
+                               cycles). It returns the word as stored then.
+AXI read of the table during   The read waits until the load engine is idle.
+a load
+AXI read and write in the      The write is served first, so a read of the
+same cycle                     same register returns the new value.
+=============================  ==============================================
+
+Capture
+^^^^^^^
+
+``CAP_START`` clears ``cap_done`` and captures the next 512 valid frames. A
+capture word of lane ``k`` packs two consecutive captured frames, the earlier
+one at bits 47:0. Within a frame's 48 bits: raw sample ``k`` at 11:0, raw
+sample ``k + 4`` at 23:12, corrected sample ``k`` at 35:24 and corrected
+sample ``k + 4`` at 47:36. Words 0 to 255 are written in order, then
+``cap_busy`` falls and ``cap_done`` rises. Receive state qualifies only the
+writes, so a capture can be read at any time.
+
+Estimator
+^^^^^^^^^
+
+``EST_START`` clears the eight accumulators and ``est_done``, then adds the
+next ``2^N`` valid frames of the selected source. For ``p`` 0 to 6 each
+frame adds ``s[p] * s[p+1]`` to accumulator ``p``. Accumulator 7 adds
+sample 7 of the previous frame times sample 0 of the frame, only when the
+previous frame was valid too. The accumulators are 40 bits, signed, and can
+be read at any time.
