@@ -131,8 +131,8 @@ samples ``k`` and ``k + 4`` of its stage. The stream that a stage filters has
 sample spacing ``d``: 4 for stage 1 (samples ``k`` and ``k + 4``), 2 for
 stage 2 (the samples of the parity of ``k``) and 1 for stage 3 (all
 samples). With ``s`` the input of the stage, ``c`` the active set that the
-output uses, ``T`` taps and ``H = T / 2``, the output at full-rate index
-``i`` is
+output uses, ``T`` taps and ``H = floor(T / 2)``, the output at full-rate
+index ``i`` is
 
 .. code-block:: text
 
@@ -160,7 +160,7 @@ Validity
 A frame read from the FIFOs is valid when the read side has started and the
 receive enable was high when it was read. A stage output of frame ``f`` is valid only
 if every input frame from ``f - B`` to ``f + A`` is valid, with
-``B = ceil(H * d / 8)`` and ``A = floor((7 + (H - 1) * d) / 8)``. These are
+``B = ceil(H * d / 8)`` and ``A = floor((7 + (T - 1 - H) * d) / 8)``. These are
 the frames that the windows of the stage reach in any lane. With 8 taps they
 are frames ``f-2`` to ``f+2`` for stage 1 and ``f-1`` to ``f+1`` for stages 2
 and 3. ``dout_valid`` is the validity of the stage 3 output. Outside a valid
@@ -228,8 +228,9 @@ reset                      effect
                            resets: the read side, the FIR pipelines, the
                            coefficients (to the identity), the load engine,
                            the capture and estimator control, the status
-                           bits and the output (``dout_valid`` low). The FIFO
-                           writers run on. After the reset the read side
+                           bits but ``valid_early``, and the output
+                           (``dout_valid`` low). SRAM contents are kept. The
+                           FIFO writers run on. After the reset the read side
                            restarts by the start rule, with no adc reset.
 ``adc_rst_n`` alone        Resets the capture registers and FIFO write sides
                            of all channels. The core domain sees the reset
@@ -244,9 +245,11 @@ reset                      effect
                            lost. The core domain keeps running with the
                            configuration it had, so a load, capture or
                            estimation that has started completes.
-``tx_rst_n`` alone         Clears both pass-through stages, so ``dac_out`` is
-                           zero from the second ``tx_clk`` edge of the reset
-                           until two edges after its end.
+``tx_rst_n`` alone         Clears both pass-through stages. ``dac_out`` is
+                           zero from at most three ``tx_clk`` edges after
+                           ``tx_rst_n`` falls until at least two edges after
+                           it rises, and follows ``dac_in`` two cycles late
+                           again from at most eight edges after it rises.
 =========================  ===================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -343,9 +346,11 @@ Coefficient swap timing
 Every FIR of every lane switches at the same edge. Because the stages work on
 different frames at that edge, the frame at which a stage first uses the new
 set differs by stage. If stage 1 first uses the new set for frame ``g``,
-stage 2 does so for frame ``g - 4`` and stage 3 for frame ``g - 8``. Outputs
-of frames ``g - 8`` to ``g - 1`` therefore mix old and new sets in a fixed,
-lane-independent way.
+stage 2 does so for frame ``g - 4`` and stage 3 for frame ``g - 8``. Output
+frames before ``g - 8`` use only old sets. Because the windows of stages 2
+and 3 reach back ``B`` frames, output frames use only new sets from
+``g + B2 + B3`` on (``g + 2`` with 8 taps). The frames in between mix old
+and new sets in a fixed, lane-independent way.
 
 Register map
 ------------
@@ -395,7 +400,8 @@ offset   name              type  fields
 bits     name                type  meaning
 =======  ==================  ====  ==========================================
 7:0      ``fifo_overflow``   W1C   per converter channel
-15:8     ``fifo_underflow``  W1C   per converter channel
+15:8     ``fifo_underflow``  W1C   per converter channel; a write with
+                                   any of bits 15:0 set clears all sixteen
 23:16    ``valid_early``     RO    per converter channel, until adc reset
 24       ``align_error``     W1C   pointer spread above 2 at a start
 25       ``started``         RO    the read side runs
@@ -463,5 +469,6 @@ Estimator
 next ``2^N`` valid frames of the selected source. For ``p`` 0 to 6 each
 frame adds ``s[p] * s[p+1]`` to accumulator ``p``. Accumulator 7 adds
 sample 7 of the previous frame times sample 0 of the frame, only when the
-previous frame was valid too. The accumulators are 40 bits, signed, and can
+previous frame was valid too. For the first counted frame, the previous
+frame is the one just before it in the stream, counted or not. The accumulators are 40 bits, signed, and can
 be read at any time.
