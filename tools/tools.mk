@@ -1,0 +1,94 @@
+THREADS ?= 8
+SYNTH_EFFORT ?= medium
+export TMPDIR := /tmp
+
+SYNTHESIS_EXE := gatesyn
+LAYOUT_EXE := /usr/local/bin/laypnr
+EQUIVALENCE_EXE := eqcheck
+PICTURE_EXE := openroad
+
+# synthesis
+# $(1) top, $(2) output folder, $(3) sources, $(4) sdc,
+# $(5) black boxes, $(6) macro liberty, $(7) macro lef
+define run-synthesis
+	mkdir -p $(2)
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SOURCES="$(3)" SYNTH_SDC=$(4) \
+	SYNTH_BLACKBOXES="$(5)" SYNTH_MACRO_LIBS="$(6)" SYNTH_MACRO_LEFS="$(7)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTHESIS_EXE) --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -20 $(2)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(2)/synth.log
+endef
+
+# layout (OpenROAD-flow-scripts)
+# $(1) config, $(2) design name, $(3) work folder, $(4) make targets
+# The netlist comes from our own synthesis, so the flow's synthesis outputs
+# are marked up to date with -o.
+define run-layout
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/$(1) WORK_HOME=$(3) FLOW_VARIANT=$(RUN) \
+	  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+	  -o $(3)/results/asap7/$(2)/$(RUN)/1_2_yosys.v \
+	  -o $(3)/results/asap7/$(2)/$(RUN)/1_2_yosys.sdc \
+	  $(4)
+endef
+
+# a DEF beside every saved stage that lacks a newer one
+# $(1) results folder
+define write-defs
+	for db in $(1)/*.odb; do \
+	  def=$${db%.odb}.def; \
+	  if [ ! -f $$def ] || [ $$db -nt $$def ]; then \
+	    ODB_FILE=$$db DEF_FILE=$$def $(LAYOUT_EXE) -exit -no_init flow/scripts/write_def.tcl \
+	      > $${db%.odb}.def.log 2>&1 || { tail $${db%.odb}.def.log; exit 1; }; \
+	  fi; \
+	done
+endef
+
+# a script in the layout tool, on one saved stage
+# $(1) script, $(2) log, then environment words
+define run-layout-script
+	$(3) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 \
+	  || { tail -30 $(2); exit 1; }
+endef
+
+# equivalence
+# The checker refuses linked paths and inputs in its working folder, so it
+# runs in the real folder with its inputs one level below.
+# $(1) folder, $(2) top, $(3) golden, $(4) netlist, $(5) stages, $(6) clocks,
+# $(7) liberty files
+define run-equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(3) $(1)/in/reference.v
+	cp $(3).boxes $(1)/in/reference.v.boxes
+	cp $(4) $(1)/in/netlist.v
+	cp -r $(5) $(1)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: '$(2)'" \
+	  "verilog_design2_top: '$(2)'" \
+	  "liberty_files: [$(foreach lib,$(7),'$(lib)',)]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(foreach clock,$(6),'$(clock)',)]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "ignored_cells: ['TAPCELL_ASAP7_75t_R']" \
+	  "supply_pins: {VDD: 1, VSS: 0}" \
+	  "budget_wall_s: 1800" \
+	  "report_json: 'report.json'" \
+	  | sed "s/,]/]/" > $(1)/job.yaml
+	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > equivalence.log 2>&1; \
+	  status=$$?; tail -5 equivalence.log; exit $$status
+endef
+
+# pictures (the layout tool draws none)
+# $(1) script, $(2) log, then environment words
+define run-picture
+	$(3) QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit $(1) > $(2) 2>&1 \
+	  || { tail -20 $(2); exit 1; }
+endef
