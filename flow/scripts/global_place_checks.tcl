@@ -1,0 +1,2 @@
+set legal 0
+source [file dirname [info script]]/place_checks.tcl
