@@ -181,19 +181,24 @@ Alignment and start
 The sixteen FIFOs have one read pointer, held in every lane and loaded in all
 of them by one start from the top. The top starts the read side when every
 channel's writer is running, after the synchronized write pointers have
-settled for four cycles. The loaded value is the write pointer that the
-lowest channel will have reached on the cycle of the first read, less a fill
-of 3: the top adds the fixed number of cycles between the sampling of the
-synchronized pointers and the first read, modulo 32, before it subtracts the
-fill. This rule holds for every start: the first one, after a core reset
+settled for four cycles. The loaded value is the synchronized write pointer
+that the lowest channel will show on the cycle of the first read, less a fill
+of 3: the top adds the fixed number of cycles between its sampling of the
+synchronized pointers and the first read (6), modulo 32, before it subtracts
+the fill. The synchronized fill of the latest channel is then exactly 3 at
+the first read, and its true fill is 3 plus the two to three words of
+synchronizer lag. This rule holds for every start: the first one, after a core reset
 alone and after an adc reset. If the synchronized pointers of the eight
 channels differ by more than 2 at a start, the start still happens and the
 ``align_error`` status bit is set.
 
 After a start the pointer advances every cycle. A read of a FIFO whose
 synchronized fill (write pointer less read pointer, modulo 32) is 0 or 24
-and above sets ``fifo_underflow``; a fill from 17 to 23 sets
-``fifo_overflow``. Both are sticky per channel.
+and above sets ``fifo_underflow``. A fill from 14 to 23 sets
+``fifo_overflow``, because the synchronized write pointer lags the writer by
+two to three words, so a fill of 14 can already mean an overwritten word.
+Both are sticky per channel. The pointers are 5 bits wide, so channels that
+start 16 or more frames apart cannot be told from closer ones.
 
 Receive slots
 ^^^^^^^^^^^^^
@@ -246,7 +251,7 @@ reset                      effect
                            configuration it had, so a load, capture or
                            estimation that has started completes.
 ``tx_rst_n`` alone         Clears both pass-through stages. ``dac_out`` is
-                           zero from at most three ``tx_clk`` edges after
+                           zero from at most four ``tx_clk`` edges after
                            ``tx_rst_n`` falls until at least two edges after
                            it rises, and follows ``dac_in`` two cycles late
                            again from at most eight edges after it rises.
@@ -400,8 +405,7 @@ offset   name              type  fields
 bits     name                type  meaning
 =======  ==================  ====  ==========================================
 7:0      ``fifo_overflow``   W1C   per converter channel
-15:8     ``fifo_underflow``  W1C   per converter channel; a write with
-                                   any of bits 15:0 set clears all sixteen
+15:8     ``fifo_underflow``  W1C   per converter channel
 23:16    ``valid_early``     RO    per converter channel, until adc reset
 24       ``align_error``     W1C   pointer spread above 2 at a start
 25       ``started``         RO    the read side runs
