@@ -1,6 +1,6 @@
 from .frames import LANES, SAMPLES, SAMPLE_MAX, SAMPLE_MIN, deinterleave, interleave, to_field, to_signed
 
-TAPS = 8
+TAPS = 10
 TAPS_RANGE = range(6, 11)
 SPACING = {1: 4, 2: 2, 3: 1}
 SWAP_LAG = {1: 0, 2: 4, 3: 8}

@@ -86,9 +86,9 @@ def vectors(taps=TAPS):
     swap_sets = coefficient_sets(SWAP_SKEWS, taps, gain=SWAP_GAIN)
     files["swap_table.hex"] = table_words(swap_sets)
     files["swap_expect.hex"] = [pack_frame(frame) for frame in cascade(frames, swap_sets, taps)[2]]
-    same = sum(a == b for a, b in zip(files["swap_table.hex"], files["workload_table.hex"]))
+    same = sum(a == b for lane_a, lane_b in zip(swap_sets, workload_sets) for a, b in zip(lane_a, lane_b))
     if same:
-        raise RuntimeError(f"{same} swap table words equal the workload's")
+        raise RuntimeError(f"{same} swap sets equal the workload's")
 
     rng = random.Random(SATURATE_SEED)
     frames = saturate_frames(rng)

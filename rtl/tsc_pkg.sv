@@ -1,7 +1,7 @@
 package tsc_pkg;
 
   // taps per fir, chosen after trial synthesis (6 to 10)
-  localparam int TAPS = 8;
+  localparam int TAPS = 10;
 
   localparam int SAMPLE_BITS = 12;
   localparam int COEF_BITS = 12;
