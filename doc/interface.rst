@@ -360,11 +360,14 @@ and new sets in a fixed, lane-independent way.
 Register map
 ------------
 
-Registers are 32 bits wide. RW registers honour ``s_axi_wstrb`` per byte.
-Writes to RO registers are ignored and answered OKAY. A write to a command
-register (WO) acts whatever the strobes, and such a register reads as zero.
-An access to an address that is not listed is answered SLVERR, with read
-data zero. Every field not listed reads zero.
+Registers are 32 bits wide and RW registers reset to zero. RW registers
+honour ``s_axi_wstrb`` per byte, and so do the W1C bits. Writes to RO
+registers are ignored and answered OKAY. A write to a command register (WO)
+acts whatever the strobes, and such a register reads as zero. An access to
+an address that is not listed is answered SLVERR, with read data zero. Every
+field not listed reads zero. ``EST_CONTROL`` reads back as written, and an
+``N`` outside 4 to 16 acts as the nearest limit. ``s_axi_rdata`` is zero
+while ``s_axi_rvalid`` is low.
 
 =======  ================  ====  ============================================
 offset   name              type  fields
@@ -393,7 +396,8 @@ offset   name              type  fields
                                  extended, at ``0x84 + 8p``
 0x2000   table window      RO    table word ``w`` bits ``32s+31:32s`` at
                                  ``0x2000 + 16w + 4s`` (s 0 to 2; s 3 reads
-                                 zero)
+                                 zero, and so does s 3 of the capture
+                                 window)
 0x4000   capture window    RO    capture word ``w`` of lane ``k`` bits
                                  ``32s+31:32s`` at ``0x4000 + 0x1000k +
                                  16w + 4s``
@@ -444,7 +448,9 @@ table write during a load      The write waits until the load has read its
 swap during a load             The swap waits until the load engine is idle
                                and then acts. Every set is new.
 load during a load             The second load waits and runs after the
-                               first; ``LOAD`` holds one pending request.
+                               first; ``LOAD`` holds one pending request,
+                               and a later ``LOAD`` replaces its base. A
+                               swap waits for a pending load too.
 swap while a swap is pending   The requests merge into one swap.
 capture write against an AXI   The capture write takes the SRAM; the read
 read of that capture           waits for the next free cycle (at most two
