@@ -45,7 +45,7 @@ Test plan, and their results stand in the run records.
        less the fill (see R20). An adc reset restarts the writers at the next
        common valid rise and the read side with them. ``dout_valid`` stays low
        until the start.
-     - ``+test=reset_core``, ``+test=reset_adc``
+     - ``+test=resets``
    * - R3
      - A rounding register in each stage, the lane output register and the
        next lane's input register made each lane crossing cost 2 cycles, for
@@ -91,7 +91,7 @@ Test plan, and their results stand in the run records.
      - A scan mux follows the divider. ``cfg_clk`` leaves the block as
        ``cfg_clk_out`` and the AXI master runs on it, so it stops with the
        port. A configuration reset acts while ``core_clk`` runs.
-     - scan shift simulation, ``+test=reset_core`` and ``+test=reset_cfg``
+     - scan shift simulation, ``+test=resets`` and ``+test=pulses``
        with AXI traffic
    * - R8
      - The receive term of the capture gate stops the capture SRAMs during a
@@ -129,8 +129,7 @@ Test plan, and their results stand in the run records.
        synchronized reset of one cycle never reaches the gated registers.
      - minor
      - Each synchronized reset lasts at least four cycles of its domain.
-     - ``+test=reset_core``, ``+test=reset_adc`` and ``+test=reset_cfg`` with
-       one-cycle pulses, four-state reset simulation
+     - ``+test=pulses`` (one-cycle pulses of every reset), four-state reset simulation
    * - R13
      - The estimator and capture took samples during the refill after a
        transmit slot. A swap during a load copied half-loaded shadow sets into
@@ -181,8 +180,8 @@ Test plan, and their results stand in the run records.
        ``adc_rst_n`` rises. A channel whose valid is already high in its
        first cycle out of reset does not start and sets the sticky
        ``valid_early`` bit.
-     - ``+test=reset_adc`` (rise at the earliest allowed cycle, valid held
-       high), ``+test=fifo_start``
+     - ``+test=fifo_start`` (rise at the earliest allowed cycle),
+       ``+test=fifo_bad`` (valid high out of reset)
    * - R19
      - At power-up both resets are released together. The divider is held by
        the core reset, so ``cfg_clk`` does not run while ``s_axi_aresetn`` is
@@ -193,7 +192,7 @@ Test plan, and their results stand in the run records.
        runs during a core reset. The configuration domain stays in reset with
        AXI ready low until at least four ``cfg_clk`` edges after the divider
        starts.
-     - ``+test=reset_cfg`` (both resets released together), four-state
+     - ``+test=pulses`` (both resets released together), four-state
        reset simulation
    * - R20
      - The first start loads zero and a restart the lowest synchronized
@@ -206,7 +205,7 @@ Test plan, and their results stand in the run records.
        transit cycles, modulo 32, less the fill of 3. The latency after each
        kind of restart equals that after the first start, within one cycle
        of phase.
-     - ``+test=fifo_start``, ``+test=reset_core`` and ``+test=reset_adc``
+     - ``+test=fifo_start`` and ``+test=resets``
        (latency against the first start)
    * - R21
      - In ``shift`` the adc clock pins of a lane are fed from the south strip

@@ -25,28 +25,28 @@ All resets are active low and asynchronous at the pins. Each is synchronized
 inside the block in its own domain and stretched to at least four cycles of
 that domain.
 
-================  =====  ======  =============================================
-port              dir    width   description
-================  =====  ======  =============================================
-``core_clk``      in     1       1.000 GHz core clock, south edge
-``core_rst_n``    in     1       core domain reset
-``adc0_clk`` ..   in     1       sub-ADC output clocks, 1.000 GHz, unknown
-``adc7_clk``                     phase, asynchronous to ``core_clk``
-``adc_rst_n``     in     1       reset of the eight sub-ADC capture domains
-``s_axi_aresetn`` in     1       reset of the configuration domain
-``cfg_clk_out``   out    1       ``cfg_clk`` (core clock divided by two); the
-                                 AXI master runs on it
-``tx_clk``        in     1       1.000 GHz transmit clock, west edge,
-                                 asynchronous to all others
-``tx_rst_n``      in     1       reset of the pass-through
-``scan_clk``      in     1       100 MHz scan shift clock
-``test_mode``     in     1       1 selects ``scan_clk`` at every clock root
-``scan_en``       in     1       1 shifts the scan chains and opens every
-                                 clock gate
-``scan_in``       in     20      scan chain inputs; bits ``4k+3:4k`` are lane
-                                 ``k``'s chains, bits 19:16 the top's
-``scan_out``      out    20      scan chain outputs, numbered as ``scan_in``
-================  =====  ======  =============================================
+==================  =====  ======  =============================================
+port                dir    width   description
+==================  =====  ======  =============================================
+``core_clk``        in     1       1.000 GHz core clock, south edge
+``core_rst_n``      in     1       core domain reset
+``adc0_clk`` ..     in     1       sub-ADC output clocks, 1.000 GHz, unknown
+``adc7_clk``                       phase, asynchronous to ``core_clk``
+``adc_rst_n``       in     1       reset of the eight sub-ADC capture domains
+``s_axi_aresetn``   in     1       reset of the configuration domain
+``cfg_clk_out``     out    1       ``cfg_clk`` (core clock divided by two); the
+                                   AXI master runs on it
+``tx_clk``          in     1       1.000 GHz transmit clock, west edge,
+                                   asynchronous to all others
+``tx_rst_n``        in     1       reset of the pass-through
+``scan_clk``        in     1       100 MHz scan shift clock
+``test_mode``       in     1       1 selects ``scan_clk`` at every clock root
+``scan_en``         in     1       1 shifts the scan chains and opens every
+                                   clock gate
+``scan_in``         in     20      scan chain inputs; bits ``4k+3:4k`` are lane
+                                   ``k``'s chains, bits 19:16 the top's
+``scan_out``        out    20      scan chain outputs, numbered as ``scan_in``
+==================  =====  ======  =============================================
 
 Converter and output
 ^^^^^^^^^^^^^^^^^^^^

@@ -640,40 +640,36 @@ The testbench is self-checking against vectors from the reference model and
 is written from this specification and the Sagunto-TSC interface. Each bench
 run is selected with ``+test=NAME``.
 
-=====================  ==========================================================
-run                    checks
-=====================  ==========================================================
-``+test=workload``     sustained traffic with random adc phases, every output
-                       frame against the model, ``FIGURE samples_per_cycle`` (at
-                       least 8) and ``FIGURE latency_cycles`` (at most 26)
-``+test=fifo_start``   random adc phases and start offsets within the converter
-                       contract, the fill and latency at the first read, and a
-                       spread beyond it that sets ``align_error``, overflow or
-                       underflow
-``+test=reset_core``   core reset alone in mid-traffic with AXI traffic, a
-                       one-cycle pulse, alignment of all channels and latency 
-                       against the first start, an access in the first cycle
-                       after the reset
-``+test=reset_adc``    adc reset alone in mid-traffic, valid rising at the
-                       earliest allowed cycle, valid high through the reset
-                       (``valid_early``), restart alignment and latency
-``+test=reset_cfg``    configuration reset alone with AXI traffic, both resets
-                       released together at power-up, the 4-cycle minimum, an
-                       access in the first cycle after the reset
-``+test=tdd``          transmit slots, the last frames of a slot, the return of
-                       ``dout_valid``, alignment across the slot
-``+test=coef``         table writes, a load of every set, a swap during a load,
-                       merged swaps, all lanes switching on the same edge
-``+test=estimator``    all accumulators against the model,  both sources, an
-                       estimation across a transmit slot
-``+test=capture``      512 frames, raw and corrected samples of one frame in
-                       each entry, a read during a transmit slot and against
-                       capture writes
-``+test=axi``          the register map, strobes, W1C bits, SLVERR, a read and
-                       a write in the same cycle
-``+test=passthrough``  ``dac_out`` two cycles after ``dac_in``, a transmit reset
-                       alone in mid-traffic
-=====================  ==========================================================
+=======================  ========================================================
+run                      checks
+=======================  ========================================================
+``+test=workload``       sustained traffic, every output frame against the
+                         model, ``FIGURE samples_per_cycle`` (at least 8) and
+                         ``FIGURE latency_cycles`` (at most 26)
+``+test=resets``         core, adc, configuration and tx resets alone in
+                         mid-traffic, an access in the first cycle after each,
+                         alignment of every channel and latency against the
+                         first start
+``+test=pulses``         one-cycle core, adc and tx resets, the shortest
+                         configuration reset, core and configuration resets
+                         released together
+``+test=tdd``            receive slots, the last frames of a slot, the return
+                         of ``dout_valid``, capture reads during a slot
+``+test=coef``           table writes, loads, a swap swept through a load to its
+                         final set, merged swaps, all lanes switching on one
+                         frame
+``+test=estimator``      all accumulators, both sources, estimates across
+                         receive slots
+``+test=capture``        512 frames, raw and corrected samples of one frame in
+                         each entry, reads against capture writes
+``+test=axi``            the register map, strobes, W1C bits, SLVERR, a read
+                         and a write in the same cycle, back-pressure
+``+test=passthrough``    ``dac_out`` two cycles after ``dac_in``, tx resets
+``+test=fifo_start``     random adc phases and start offsets within the
+                         converter contract
+``+test=fifo_bad``       starts outside the contract and the status bits they
+                         set
+=======================  ========================================================
 
 =============================  =================================================
 run                            checks
