@@ -927,7 +927,7 @@ module tsc_tb;
         end else if (tx_in_reset || !tx_recovered) begin
           if (dac_out !== '0 && dac_out !== expected)
             fail("dac_out is neither zero nor dac_in of two tx cycles before, around a tx reset");
-          if (dac_out === expected && !tx_in_reset) begin
+          if (dac_out === expected && !tx_in_reset && tx_rise_edges >= TX_DATA_EDGE) begin
             tx_recovered = 1;
             tx_words_checked++;
             if (tx_measured)
