@@ -234,7 +234,8 @@ reset                      effect
                            coefficients (to the identity), the load engine,
                            the capture and estimator control, the status
                            bits but ``valid_early``, and the output
-                           (``dout_valid`` low). SRAM contents are kept. The
+                           (``dout_valid`` low). The FIFO status bits stay
+                           clear until the next start. SRAM contents are kept. The
                            FIFO writers run on. After the reset the read side
                            restarts by the start rule, with no adc reset.
 ``adc_rst_n`` alone        Resets the capture registers and FIFO write sides

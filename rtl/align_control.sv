@@ -206,13 +206,25 @@ module align_control
     end
   end
 
+  // the lanes' fill checks can start from unknown writer flags before the first
+  // adc reset, so a core reset holds the fifo status clear until the next start
+  logic status_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_hold <= 1'b1;
+    end else if (read_load) begin
+      status_hold <= 1'b0;
+    end
+  end
+
   // the lane flags are copied here and cleared in the lane as soon as they are
   // seen, so each bit of STATUS clears alone although a lane clears all four at once
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || status_hold) begin
       overflow <= '0;
       underflow <= '0;
-      status_clear <= '0;
+      status_clear <= '1;
     end else begin
       overflow <= (overflow & ~overflow_clear) | channel_overflow;
       underflow <= (underflow & ~underflow_clear) | channel_underflow;
