@@ -1,3 +1,8 @@
+# installed locations, for shells that do not set them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 THREADS ?= 8
 SYNTH_EFFORT ?= medium
 export TMPDIR := /tmp
@@ -56,12 +61,14 @@ endef
 # The checker refuses linked paths and inputs in its working folder, so it
 # runs in the real folder with its inputs one level below.
 # $(1) folder, $(2) top, $(3) golden, $(4) netlist, $(5) stages, $(6) clocks,
-# $(7) liberty files
+# $(7) liberty files, $(8) outputs left out on both sides (the scan outputs,
+# which the layout stitches and the RTL ties low)
 define run-equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(3) $(1)/in/reference.v
 	cp $(3).boxes $(1)/in/reference.v.boxes
 	cp $(4) $(1)/in/netlist.v
+	$(if $(8),$(PYTHON) scripts/drop_ports.py --ports "$(8)" $(1)/in/reference.v $(1)/in/netlist.v)
 	cp -r $(5) $(1)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
@@ -91,4 +98,14 @@ endef
 define run-picture
 	$(3) QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit $(1) > $(2) 2>&1 \
 	  || { tail -20 $(2); exit 1; }
+endef
+
+# simulation
+# four-state, so every register starts unknown; $error ends the run with exit 1
+# $(1) top, $(2) sources, $(3) plusargs, $(4) log
+SIMULATION_EXE := poppy
+SIMULATION_TIMEOUT ?= 600
+
+define run-simulation
+timeout $(SIMULATION_TIMEOUT) $(SIMULATION_EXE) sim --top $(1) --timescale 1ns/1ps --seed 1 --threads 1 $(2) $(3) > $(4) 2>&1
 endef
