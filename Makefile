@@ -19,6 +19,12 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
+# hooks that the layout flow does not track
+PLACE_HOOKS := $(addprefix flow/scripts/,scan_swap.tcl pin_groups.tcl supply_check.tcl \
+  scan_stitch.tcl global_place_stitch.tcl global_place_checks.tcl place_checks.tcl \
+  detail_place_checks.tcl placed_report.tcl set_rc.tcl)
+ROUTE_HOOKS := $(addprefix flow/scripts/,post_cts.tcl routed_report.tcl shift_hold.tcl)
+
 # lane
 LANE := $(BUILD)/tsc_lane
 LANE_SDC ?= constraints/tsc_lane.sdc
@@ -34,10 +40,13 @@ TOP_SYNTH := $(TOP)/synth
 TOP_RESULTS := $(TOP)/results/asap7/sagunto_tsc/$(RUN)
 TOP_REPORTS := $(TOP)/reports/asap7/sagunto_tsc/$(RUN)
 LANE_ABSTRACT := $(LANE)/abstract
+TOP_LAYOUT = $(call run-layout,flow/sagunto_tsc/config.mk,sagunto_tsc,$(TOP),$(1) \
+  LANE_ABSTRACT=$(LANE_ABSTRACT) LANE_GDS=$(LANE_RESULTS)/6_final.gds)
 
-.PHONY: synth-lane place-lane abstract-lane equivalence-lane picture-lane early-lane
-.PHONY: synth-top place-top picture-top early-top
-.PHONY: check-floorplan check-floorplan-lane check-floorplan-top cells clean-flow
+.PHONY: synth-lane place-lane route-lane abstract-lane equivalence-lane picture-lane early-lane
+.PHONY: scan-shift-lane
+.PHONY: synth-top place-top route-top picture-top early-top scan-shift-top trunk-report bump-sources
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-top cells clean-flow signoff
 
 # lane synthesis
 synth-lane: $(LANE_SYNTH)/tsc_lane.v
@@ -61,31 +70,63 @@ place-lane: $(LANE_RESULTS)/1_synth.odb
 	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) -- $(LANE_RESULTS)/3_place.def | tee $(LANE_REPORTS)/placed_cells.txt
 	grep -v "^ " $(LANE_REPORTS)/placed_timing.txt | head -12
 
-# abstract of the placed lane for the top, and a timing view for each corner,
+# lane clock trees, routing, fill and GDS
+route-lane: $(LANE_RESULTS)/6_final.gds
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/3_place.odb $(ROUTE_HOOKS)
+	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),clean_cts clean_route clean_finish)
+	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),finish)
+	grep -v "^ " $(LANE_REPORTS)/routed_timing.txt | head -24
+
+# abstract of the routed lane for the top, and a timing view for each corner,
 # each written by a separate run, so that no corner sees another
 abstract-lane: $(LANE_ABSTRACT)/tsc_lane.lef
 
-$(LANE_ABSTRACT)/tsc_lane.lef: $(LANE_RESULTS)/3_place.odb flow/scripts/write_abstract.tcl
+$(LANE_ABSTRACT)/tsc_lane.lef: $(LANE_RESULTS)/6_final.gds flow/scripts/write_abstract.tcl
 	mkdir -p $(LANE_ABSTRACT)
 	$(call run-layout-script,flow/scripts/write_abstract.tcl,$(LANE_ABSTRACT)/slow.log,RESULTS_DIR=$(LANE_RESULTS) ABSTRACT_DIR=$(LANE_ABSTRACT) VIEW=slow LIB_FILES="$(SLOW_LIBS)")
 	$(call run-layout-script,flow/scripts/write_abstract.tcl,$(LANE_ABSTRACT)/typical.log,RESULTS_DIR=$(LANE_RESULTS) ABSTRACT_DIR=$(LANE_ABSTRACT) VIEW=typical LIB_FILES="$(call corner-libs,TT)")
 	$(call run-layout-script,flow/scripts/write_abstract.tcl,$(LANE_ABSTRACT)/fast.log,RESULTS_DIR=$(LANE_RESULTS) ABSTRACT_DIR=$(LANE_ABSTRACT) VIEW=fast LIB_FILES="$(call corner-libs,FF)")
 
-$(LANE_RESULTS)/3_place.odb:
-	$(MAKE) place-lane
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_synth.odb flow/tsc_lane/config.mk $(PLACE_HOOKS) \
+  flow/scripts/lane_pins.tcl flow/scripts/lane_grid.tcl
+	$(MAKE) place-lane RESTART=floorplan
 
 # the placed lane against its rtl
 equivalence-lane: $(LANE_RESULTS)/3_place.odb
 	$(call run-layout-script,flow/scripts/write_netlist.tcl,$(LANE_RESULTS)/write_netlist.log,RESULTS_DIR=$(LANE_RESULTS) NETLIST=$(LANE_RESULTS)/3_place.v)
-	$(call run-equivalence,$(realpath build)/flow/tsc_lane/equivalence,tsc_lane,$(LANE_SYNTH)/reference.v,$(LANE_RESULTS)/3_place.v,$(LANE_SYNTH)/stages,$(LANE_CLOCKS),$(SLOW_LIBS))
+	$(call run-equivalence,$(realpath build)/flow/tsc_lane/equivalence,tsc_lane,$(LANE_SYNTH)/reference.v,$(LANE_RESULTS)/3_place.v,$(LANE_SYNTH)/stages,$(LANE_CLOCKS),$(SLOW_LIBS),scan_out)
 
-picture-lane: $(LANE_RESULTS)/3_place.odb
-	$(call run-picture,flow/scripts/picture.tcl,$(LANE_REPORTS)/picture.log,DEF_FILE=$(LANE_RESULTS)/3_place.def LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" IMAGE=runs/tsc_lane_placed.png IMAGE_WIDTH=400)
+# scan shift through every chain of the routed lane, then through a copy with
+# one chain broken, which must fail
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(SLOW_LIBS) \
+  --clock-gate-model tests/scan/clock_gate_cells.v --bench tests/scan/scan_shift_tb.sv \
+  --threads $(THREADS)
+LANE_SCAN_SHIFT = $(SCAN_SHIFT) --netlist $(LANE_RESULTS)/6_final.v --top tsc_lane \
+  --chains "0 1 2 3" --clock core_clk rx_clk shadow_clk adc0_clk adc1_clk
+
+scan-shift-lane: $(LANE_RESULTS)/6_final.gds
+	$(LANE_SCAN_SHIFT) --work $(LANE)/scan_shift
+	$(LANE_SCAN_SHIFT) --work $(LANE)/scan_shift_broken --broken
+
+# the same at the top: its own four chains and the lanes' sixteen through it,
+# with the routed lane's netlist for each lane
+TOP_SCAN_SHIFT = $(SCAN_SHIFT) --netlist $(TOP_RESULTS)/6_final.v --top sagunto_tsc \
+  --chains "$(shell seq 0 19)" --clock scan_clk --high test_mode \
+  --model $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram7_256x32.v \
+  --block $(LANE_RESULTS)/6_final.v
+
+scan-shift-top: $(TOP_RESULTS)/6_final.gds
+	$(TOP_SCAN_SHIFT) --work $(TOP)/scan_shift
+	$(TOP_SCAN_SHIFT) --work $(TOP)/scan_shift_broken --broken
+
+picture-lane: $(LANE_RESULTS)/6_final.gds
+	$(call run-picture,flow/scripts/picture.tcl,$(LANE_REPORTS)/picture.log,DEF_FILE=$(LANE_RESULTS)/6_final.def LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" IMAGE=runs/tsc_lane_routed.png IMAGE_WIDTH=320)
 
 early-lane: $(LANE_RESULTS)/3_place.odb
 	signoff run signoff/tsc_lane.toml --early $(LANE_RESULTS)/3_place.def
 
-# top synthesis, with the lane as a black box timed by the placed lane's view
+# top synthesis, with the lane as a black box timed by the routed lane's view
 # and the srams as macros
 synth-top: $(TOP_SYNTH)/sagunto_tsc.v
 
@@ -96,23 +137,70 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH)/sagunto_tsc.v $(TOP_SDC) $(LANE_ABSTRAC
 	mkdir -p $(TOP_RESULTS)
 	cp -p $(TOP_SYNTH)/sagunto_tsc.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	$(call run-layout,flow/sagunto_tsc/config.mk,sagunto_tsc,$(TOP),do-1_synth LANE_ABSTRACT=$(LANE_ABSTRACT))
+	$(call TOP_LAYOUT,do-1_synth)
 
 place-top: $(TOP_RESULTS)/1_synth.odb
-	$(if $(RESTART),$(call run-layout,flow/sagunto_tsc/config.mk,sagunto_tsc,$(TOP),clean_$(RESTART) LANE_ABSTRACT=$(LANE_ABSTRACT)))
-	$(call run-layout,flow/sagunto_tsc/config.mk,sagunto_tsc,$(TOP),place LANE_ABSTRACT=$(LANE_ABSTRACT))
+	$(if $(RESTART),$(call TOP_LAYOUT,clean_$(RESTART)))
+	$(call TOP_LAYOUT,place)
 	$(call write-defs,$(TOP_RESULTS))
 	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef -- $(TOP_RESULTS)/3_place.def | tee $(TOP_REPORTS)/placed_cells.txt
 	grep -v "^ " $(TOP_REPORTS)/placed_timing.txt | head -12
 
-$(TOP_RESULTS)/3_place.odb:
-	$(MAKE) place-top
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_synth.odb flow/sagunto_tsc/config.mk $(PLACE_HOOKS) \
+  $(addprefix flow/scripts/,top_pre_floorplan.tcl top_pins.tcl top_plan.tcl top_macros.tcl \
+  top_channels.tcl top_grid.tcl top_regions.tcl)
+	$(MAKE) place-top RESTART=floorplan
 
-picture-top: $(TOP_RESULTS)/3_place.odb
-	$(call run-picture,flow/scripts/picture.tcl,$(TOP_REPORTS)/picture.log,DEF_FILE=$(TOP_RESULTS)/3_place.def LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef" IMAGE=runs/sagunto_tsc_placed.png IMAGE_WIDTH=1600)
+# top clock trees, routing, fill and GDS
+route-top: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(ROUTE_HOOKS) \
+  flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl $(LANE_RESULTS)/6_final.gds
+	$(call TOP_LAYOUT,clean_cts clean_route clean_finish)
+	$(call TOP_LAYOUT,finish)
+	grep -v "^ " $(TOP_REPORTS)/routed_timing.txt | head -24
+
+picture-top: $(TOP_RESULTS)/6_final.gds
+	$(call run-picture,flow/scripts/picture.tcl,$(TOP_REPORTS)/picture.log,DEF_FILE=$(TOP_RESULTS)/6_final.def LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef" IMAGE=runs/sagunto_tsc_routed.png IMAGE_WIDTH=640)
+
+# the supply bumps of the top's sign-off configuration, checked against the
+# routed top
+bump-sources: $(TOP_RESULTS)/6_final.gds
+	$(call run-layout-script,flow/scripts/bump_sources.tcl,$(TOP_REPORTS)/bump_sources.log,RESULTS_DIR=$(TOP_RESULTS) OUTPUT=$(TOP_REPORTS)/bump_sources.toml)
+	test "$$(grep -c -F -x -f $(TOP_REPORTS)/bump_sources.toml signoff/sagunto_tsc.toml)" -eq 2 \
+	  || { echo "signoff/sagunto_tsc.toml: the bump sources differ from $(TOP_REPORTS)/bump_sources.toml"; exit 1; }
+
+# trunk report: latency at each regional gate and skew in each region, each
+# corner in a session of its own; it fails on a missed target
+TRUNK_REPORT = $(call run-layout-script,flow/scripts/trunk_report.tcl,$(TOP_REPORTS)/trunk_$(1).log, \
+  RESULTS_DIR=$(TOP_RESULTS) LANE_ABSTRACT=$(LANE_ABSTRACT) VIEW=$(1) REPORT=$(TOP_REPORTS)/trunk_$(1).txt \
+  LIB_FILES="$(call corner-libs,$(2)) $(SRAM_LIBS) $(LANE_ABSTRACT)/tsc_lane_$(1).lib")
+
+trunk-report: $(TOP_RESULTS)/6_final.gds
+	$(call TRUNK_REPORT,slow,SS)
+	$(call TRUNK_REPORT,fast,FF)
+	cat $(TOP_REPORTS)/trunk_slow.txt $(TOP_REPORTS)/trunk_fast.txt
+	grep -q "every target met" $(TOP_REPORTS)/trunk_slow.txt
+	grep -q "every target met" $(TOP_REPORTS)/trunk_fast.txt
 
 early-top: $(TOP_SYNTH)/sagunto_tsc.v
 	signoff run signoff/sagunto_tsc.toml --early $(TOP_SYNTH)/sagunto_tsc.v
+
+# whole sign-off: both levels from the RTL to GDS, the sign-off command on
+# the lane, then the top, and the project's own checks of scan, trunk and
+# bumps. Each check runs even when one before it fails; the target fails if
+# any did.
+SIGNOFF_CORES ?= $(THREADS)
+
+signoff:
+	$(MAKE) route-lane abstract-lane route-top
+	status=0; \
+	signoff run signoff/tsc_lane.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/sagunto_tsc.toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in scan-shift-lane scan-shift-top trunk-report bump-sources; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 # floorplan and scan targets
 check-floorplan: check-floorplan-lane check-floorplan-top
@@ -120,12 +208,12 @@ check-floorplan: check-floorplan-lane check-floorplan-top
 check-floorplan-lane: $(LANE_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level tsc_lane --config flow/tsc_lane/config.mk \
 	  --floorplan $(LANE_RESULTS)/2_floorplan.def --placed $(LANE_RESULTS)/3_place.def \
-	  --lef $(CELL_LEFS) --self-test
+	  --lef $(CELL_LEFS) --chains 4 --self-test
 
 check-floorplan-top: $(TOP_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level sagunto_tsc --config flow/sagunto_tsc/config.mk \
 	  --floorplan $(TOP_RESULTS)/2_floorplan.def --placed $(TOP_RESULTS)/3_place.def \
-	  --lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef --self-test
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef --chains 4 --self-test
 
 # cells by level and unit
 cells:
@@ -134,3 +222,123 @@ cells:
 
 clean-flow:
 	rm -rf $(BUILD)/tsc_lane $(BUILD)/sagunto_tsc
+
+# flat timing of the routed top with its four lanes, from the sign-off
+# outputs of both levels: each mode and corner in a session of its own, then
+# the clock figures of the functional sessions. A session that stops early
+# leaves no result line, which fails its check.
+FLAT := $(CURDIR)/build/flat
+FLAT_SOURCE ?= $(CURDIR)/build/signoff
+FLAT_STA ?= sta
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(FLAT)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+flat-libs = $(call FLAT_SEQ_LIBS,$(1)) $(filter-out %_$(1)_nldm_220123.lib,$(call corner-libs,$(1))) $(SRAM_LIBS)
+FLAT_INPUTS := $(foreach level,tsc_lane sagunto_tsc,$(FLAT_SOURCE)/$(level)/layout/final.v \
+  $(FLAT_SOURCE)/$(level)/parasitics/SS.spef $(FLAT_SOURCE)/$(level)/parasitics/FF.spef)
+
+.PHONY: flat-timing clock-report flat-sessions
+
+# The clock gates' clock-to-output arcs carry a condition on their enable,
+# which drops the arc wherever case analysis fixes the enable low, and with it
+# the clock behind the gate. The conditions are taken off those arcs alone.
+$(FLAT)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	awk '/timing \(\) \{/ {combinational = 0} /timing_type : combinational/ {combinational = 1} \
+	  /internal_power \(\) \{/ {combinational = 0} \
+	  combinational && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {sub(/when : .*/, "")} {print}' $< > $@
+
+$(FLAT)/%.log: scripts/flat_timing.tcl $(call FLAT_SEQ_LIBS,SS) $(call FLAT_SEQ_LIBS,FF) $(FLAT_INPUTS) \
+  constraints/sagunto_tsc.sdc constraints/sagunto_tsc.shift.sdc
+	mkdir -p $(FLAT)
+	echo "source scripts/flat_timing.tcl" | \
+	FLAT_LANE=$(FLAT_SOURCE)/tsc_lane FLAT_TOP=$(FLAT_SOURCE)/sagunto_tsc \
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLAT_SDC=$(if $(filter shift_%,$*),constraints/sagunto_tsc.shift.sdc,constraints/sagunto_tsc.sdc) \
+	FLAT_LIBS="$(call flat-libs,$(if $(filter %_slow,$*),SS,FF))" FLAT_OUT=$(FLAT) \
+	$(FLAT_STA) -no_splash -threads 1 > $@ 2>&1 || true
+
+flat-sessions: $(FLAT_SESSIONS:%=$(FLAT)/%.log)
+
+flat-timing: flat-sessions
+	status=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  cat $(FLAT)/timing_$$session.txt || status=1; \
+	  grep -q "^timing result: PASS" $(FLAT)/timing_$$session.txt || { echo "$$session: no pass"; status=1; }; \
+	done; \
+	exit $$status
+
+clock-report: $(FLAT)/func_slow.log $(FLAT)/func_fast.log
+	status=0; \
+	for corner in slow fast; do \
+	  cat $(FLAT)/clock_$$corner.txt || status=1; \
+	  grep -q "^clock result: PASS" $(FLAT)/clock_$$corner.txt || { echo "$$corner: no pass"; status=1; }; \
+	done; \
+	exit $$status
+
+# four-state reset check
+# Every register starts unknown, each reset is pulsed for its minimum length,
+# and the ports must then be known. The copy of the register file without the
+# write response's reset must fail, or the check proves nothing.
+RESET_BUILD := $(CURDIR)/build/reset4/check
+RESET_SOURCES = $(RTL) $(wildcard tb/models/*.v) tests/reset/reset_tb.sv
+RESET_BROKEN := $(RESET_BUILD)/broken/axi_regs.sv
+
+.PHONY: reset-check coverage
+
+reset-check:
+	rm -rf $(RESET_BUILD) && mkdir -p $(RESET_BUILD)/broken
+	status=0; \
+	for run in apart reverse together; do \
+	  if $(call run-simulation,reset_tb,$(RESET_SOURCES),+order=$$run +status_flags,$(RESET_BUILD)/$$run.log) \
+	    && grep -q "^RESET PASS order $$run" $(RESET_BUILD)/$$run.log; then \
+	    echo "reset $$run: pass"; \
+	  else \
+	    echo "reset $$run: FAIL"; tail -20 $(RESET_BUILD)/$$run.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+	sed "/^      s_axi_bvalid <= 1'b0;$$/d" rtl/axi_regs.sv > $(RESET_BROKEN)
+	test "$$(diff rtl/axi_regs.sv $(RESET_BROKEN) | grep -c '^<')" -eq 1
+	if $(call run-simulation,reset_tb,$(subst rtl/axi_regs.sv,$(RESET_BROKEN),$(RESET_SOURCES)),+order=together +status_flags,$(RESET_BUILD)/broken.log); then \
+	  echo "reset broken: passed without the bvalid reset"; exit 1; \
+	fi
+	grep -q "^RESET FAIL .*write response unknown" $(RESET_BUILD)/broken.log
+	echo "reset broken: fails as it must"
+
+# line and branch coverage of every bench run, for each level
+COVERAGE_LEVELS ?= top:sagunto_tsc lane:tsc_lane
+COVERAGE_JOBS ?= 4
+
+coverage:
+	mkdir -p build/signoff
+	status=0; \
+	for level in $(COVERAGE_LEVELS); do \
+	  out=build/signoff/coverage-$${level%%:*}; \
+	  signoff run signoff/$${level#*:}.toml --only coverage --out $$out -j $(COVERAGE_JOBS) \
+	    > $$out.log 2>&1; \
+	  cat $$out.log; \
+	  grep -q "^PASS  *coverage" $$out.log || status=1; \
+	done; \
+	exit $$status
+
+# continuous integration
+# The model's tests, sign-off's function checks of both levels, the lane
+# through placement with its equivalence check and early sign-off, the top's
+# early sign-off on its synthesized netlist, the floorplan check and the
+# four-state reset check.
+CI_OUT := build/signoff/ci
+CI_JOBS ?= 8
+
+.PHONY: ci test-model function-top function-lane
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+function-top:
+	signoff run signoff/sagunto_tsc.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)-top -j $(CI_JOBS)
+
+function-lane:
+	signoff run signoff/tsc_lane.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)-lane -j $(CI_JOBS)
+
+ci: test-model function-top function-lane place-lane equivalence-lane early-lane early-top \
+  check-floorplan reset-check

@@ -49,6 +49,8 @@ give at least 20 rising edges. A watchdog ends the run at 5 us.
 Results
 -------
 
+The first runs, on commit 59a0afb with the working tree's bench:
+
 =================================  =====================  ======
 run                                outcome                status
 =================================  =====================  ======
@@ -60,8 +62,10 @@ run                                outcome                status
                                    ``0200xxxx``
 =================================  =====================  ======
 
-``make reset-check`` runs the first four rows and fails unless every run
-prints its pass line and the copy fails on the write response.
+After the fix below (commit f1e757c) every order passes with
+``+status_flags``. ``make reset-check`` runs the three orders with it and the
+bad input, and fails unless every run prints its pass line and the copy
+fails on the write response.
 
 Bad input
 ^^^^^^^^^
@@ -80,17 +84,21 @@ bench with the watchdog at 50 ns ended with ``RESET FAIL watchdog at 50.0 ns``
 and exit 1. ``make coverage COVERAGE_LEVELS=bad:nonexistent`` stopped with
 ``SIGNOFF ERROR`` and ``Error 1``.
 
-Known miss: fifo flags after the core reset
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Fixed: fifo flags after the core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 When the core reset is released before the first adc reset, the writers'
 flags are still unknown, so the read side can start from them and set
 ``fifo_overflow`` and ``fifo_underflow``. Both are sticky, and the later adc
 reset clears neither, so ``STATUS`` bits 15:0 read unknown until a write of
 ones clears them or a core reset comes. In silicon they can read as spurious
-ones. The ``reverse`` and ``together`` orders leave them at zero. The bench
-judges these bits only with ``+status_flags``, and ``make
-reset-check-flags`` keeps the failing case.
+ones. The ``reverse`` and ``together`` orders leave them at zero.
+
+The top now holds its copies of the flags and the lanes' flags clear from a
+core reset until the read side starts (``status_hold`` in the alignment
+control, commit f1e757c), so no check can run on unknown writer flags. The
+``apart`` order then passes with ``+status_flags``, and the testbench's
+twelve runs still pass.
 
 Coverage
 --------

@@ -121,3 +121,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after placement, and scan_en is 0 in functional operation"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock pin to another, transparent while the launching clock is low, so that a shift between pins whose trees differ cannot race"

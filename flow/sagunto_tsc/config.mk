@@ -5,25 +5,32 @@ export PLATFORM = asap7
 FLOW_SCRIPTS := $(dir $(DESIGN_CONFIG))../scripts
 KIT := $(FLOW_HOME)/platforms/asap7
 
-# libraries, srams and the placed lane's views
+# libraries, srams and the routed lane's views
 # The srams have a typical view only, so every figure that rests on them is an
-# estimate. The slow corner is the only one timed up to placement. Flops take
-# the first threshold only, so that every clock pin sees one.
-LANE_ABSTRACT ?= $(dir $(DESIGN_CONFIG))../../build/flow/tsc_lane/abstract
+# estimate. Synthesis and placement time the slow corner, and from the clock
+# tree on the fast corner is timed too, for hold. Flops take the first
+# threshold only, so that every clock pin sees one.
+export LANE_ABSTRACT ?= $(dir $(DESIGN_CONFIG))../../build/flow/tsc_lane/abstract
+LANE_GDS ?= $(dir $(DESIGN_CONFIG))../../build/flow/tsc_lane/results/asap7/tsc_lane/base/6_final.gds
+SRAM_LIBS = $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram7_256x32.lib
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_ABSTRACT)/tsc_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_ABSTRACT)/tsc_lane_fast.lib
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 export ASAP7_USE_VT = RVT LVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
   DFFLQ* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 export ADDITIONAL_LEFS = $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_256x32.lef \
   $(LANE_ABSTRACT)/tsc_lane.lef
-export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram7_256x32.lib \
-  $(LANE_ABSTRACT)/tsc_lane_slow.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_ABSTRACT)/tsc_lane_slow.lib
+export ADDITIONAL_GDS = $(LANE_GDS)
 
 # floorplan
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.397
 export CORE_MARGIN = 1.08
-export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_pre_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -36,14 +43,41 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # placement
-# check_setup findings that stand for now. The lanes' scan outputs are
-# constant until the chains are stitched, so their timing view has no arc to
-# them. cfg_clk_out carries a forwarded clock and has no output delay.
-export CHECK_SETUP_ALLOWED = scan_out* cfg_clk_out
+# check_setup findings that stand: cfg_clk_out carries a forwarded clock and
+# has no output delay. The top's own four scan chains are stitched by
+# location after global placement.
+export CHECK_SETUP_ALLOWED = cfg_clk_out
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_checks.tcl
+export SCAN_CHAIN_BITS = 16 17 18 19
+export SCAN_CHAIN_LIMIT = 1100
+export SCAN_CHAIN_INNER = u_clock_reset.u_mux_tx.u_cell u_clock_reset.u_mux_adc* u_clock_reset.u_mux_core.u_cell
+export SCAN_CHAIN_LAST = u_clock_reset.cfg_divider*
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_checks.tcl
+
+# clock tree
+# The srams leave the tree while it is built and join the register tree
+# after. Port budgets count from the tree's mean arrival, so timing is
+# repaired after the constraints are read again with the tree in place.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
+export CTS_ARGS = -repair_clock_nets -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 20
+
+# routing and finish
+# The shift mode's hold repair that the lane gets before its fill is left
+# out here. At the top it put 1,772 buffers on functional paths, whose
+# setup it cannot see in that mode, and the functional setup slack fell
+# from -269 to -533 ps.
+# The supply drop is judged at sign-off, against the bumps, so the flow's own
+# analysis, which cannot take M8 and M9, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export SKIP_REPORT_METRICS = 1
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/routed_report.tcl

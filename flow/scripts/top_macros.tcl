@@ -50,6 +50,13 @@ set pairs [list \
 set previous_end {}
 foreach pair $pairs {
   lassign $pair pattern centre
+  # a pair that would cross the core's edge moves one bump column inwards
+  lassign [plan::core] core_x0 core_y0 core_x1 core_y1
+  if {$centre + $pair_width / 2.0 > $core_x1 - $plan::halo} {
+    set centre [expr {$centre - $plan::bump_pitch}]
+  } elseif {$centre - $pair_width / 2.0 < $core_x0 + $plan::halo} {
+    set centre [expr {$centre + $plan::bump_pitch}]
+  }
   set west [expr {$centre - $pair_width / 2.0}]
   set east [expr {$centre + $pair_width / 2.0}]
   if {$previous_end ne "" && $west < $previous_end} {

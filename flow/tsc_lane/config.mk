@@ -5,9 +5,14 @@ export PLATFORM = asap7
 FLOW_SCRIPTS := $(dir $(DESIGN_CONFIG))../scripts
 
 # libraries
-# The slow corner is the only one timed up to placement. Flops take the
-# first threshold only, so that every clock pin sees one.
+# Synthesis and placement time the slow corner. From the clock tree on, the
+# fast corner is timed too, for hold. Flops take the first threshold only, so
+# that every clock pin sees one.
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 export ASAP7_USE_VT = RVT LVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
   DFFLQ* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
@@ -25,11 +30,33 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 
 # placement
-# The scan chains are to be stitched by location after the first global
-# placement, in POST_GLOBAL_PLACE_SKIP_IO_TCL.
+# The four scan chains are stitched by location after global placement.
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_checks.tcl
+export SCAN_CHAIN_BITS = 0 1 2 3
+export SCAN_CHAIN_LIMIT = 1100
+export SCAN_CHAIN_INNER = adc0_clk adc1_clk
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_checks.tcl
+
+# clock tree
+# Port budgets count from the tree's mean arrival, so timing is repaired
+# after the constraints are read again with the tree in place. The lane's
+# timing view gives its clock pins a least period from the worst path
+# without the clock's common path credit, about 60 ps above what the lane's
+# own timing needs, so setup is repaired to a margin of 45 ps.
+export CTS_ARGS = -repair_clock_nets -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 45
+
+# routing and finish
+# Before the fill, hold is repaired once more under the shift constraints.
+export SHIFT_SDC = $(dir $(DESIGN_CONFIG))../../constraints/tsc_lane.shift.sdc
+export SHIFT_HOLD_MARGIN = 10
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/shift_hold.tcl
+export SKIP_REPORT_METRICS = 1
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/routed_report.tcl

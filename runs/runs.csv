@@ -1,0 +1,11 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,change
+routing-1,tsc_lane,gds,18.90,0,13.59,0,0,,8 taps; chains stitched by location; trees on the five clock pins
+routing-2,tsc_lane,gds,15.17,0,16.40,0,0,4614,10 taps; hold repaired under the shift constraints before the fill
+routing-3,tsc_lane,gds,62.56,0,15.90,0,0,4655,setup repaired to 45 ps for the view's least period; chain 3 opens and closes on shadow_clk
+routing-1,sagunto_tsc,gds,-39.48,-153.76,12.13,0,0,,8 taps; the tree builder's own trees from the root
+routing-2,sagunto_tsc,gds,-388.09,-5060.95,-1.40,0,0,,root and hub by hand; lanes' core_clk pins on the ungated tree
+routing-3,sagunto_tsc,gds,-145.40,-610.75,14.76,0,0,,lanes' core_clk branch from the hub; regions raised to the latest top region
+routing-4,sagunto_tsc,gds,-532.84,-68140.37,15.60,0,0,,10 taps; hold repaired under the shift constraints (1772 buffers); dropped
+routing-5,sagunto_tsc,gds,-248.16,-1867.52,10.17,0,0,,regions raised to the latest region each round; insertion reached 590 ps
+routing-6,sagunto_tsc,gds,-156.05,-1528.17,10.05,0,0,40918,aim fixed at the first round's latest region; first whole sign-off
+routing-7,sagunto_tsc,gds,-128.08,-1013.24,12.04,0,0,40881,root registers raised to the aim; divider on its own branch; srams on own leaf buffers; cfg scan input delayed
