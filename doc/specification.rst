@@ -321,6 +321,32 @@ width is (415 - 2 x 2 - 3 x 12) / 4 = 93.75 um, and the lane's 6,964 um2
 then need a height of 74.3 um. Each lane's sub-ADC pins therefore sit on the
 south edge within its own width. A narrower channel widens the lanes.
 
+Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
+
+The outline is fixed with the RTL at freeze (10 taps). It follows from the
+synthesized cell area after the scan flop swap, the starting utilization and
+the 2.5:1 ratio, as the floorplan scripts compute it. The lane keeps a height
+to width ratio of 0.75, which leaves channels well under 12 um.
+
+=================================  =====================  =====================
+quantity                           lane                   top
+=================================  =====================  =====================
+instance area at the floorplan     4,277 um2              39,199 um2 (four
+                                                          lanes 32,200, SRAMs
+                                                          5,267, cells 1,732)
+utilization                        56%                    52%
+core                               101.03 x 75.60 um      435.75 x 172.99 um
+die                                103.24 x 77.97 um      437.91 x 175.15 um
+die area                           8,050 um2              76,702 um2
+channels between lanes                                    7.54 um
+=================================  =====================  =====================
+
+The die adds 1.08 um of margin at each edge of the core. The top's width is
+2.500 times its height. Four lanes of 103.24 um and three channels of
+7.54 um fill the core's width. These figures come from the floorplan of run
+``base`` at the freeze, as ``make check-floorplan`` reports them.
+
 Bands
 ^^^^^
 
