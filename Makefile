@@ -78,8 +78,8 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/3_place.odb $(ROUTE_HOOKS)
 	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),finish)
 	grep -v "^ " $(LANE_REPORTS)/routed_timing.txt | head -24
 
-# abstract of the routed lane for the top, and a timing view for each corner,
-# each written by a separate run, so that no corner sees another
+# abstract and GDS of the routed lane for the top, and a timing view for each
+# corner, each written by a separate run, so that no corner sees another
 abstract-lane: $(LANE_ABSTRACT)/tsc_lane.lef
 
 $(LANE_ABSTRACT)/tsc_lane.lef: $(LANE_RESULTS)/6_final.gds flow/scripts/write_abstract.tcl
@@ -87,6 +87,7 @@ $(LANE_ABSTRACT)/tsc_lane.lef: $(LANE_RESULTS)/6_final.gds flow/scripts/write_ab
 	$(call run-layout-script,flow/scripts/write_abstract.tcl,$(LANE_ABSTRACT)/slow.log,RESULTS_DIR=$(LANE_RESULTS) ABSTRACT_DIR=$(LANE_ABSTRACT) VIEW=slow LIB_FILES="$(SLOW_LIBS)")
 	$(call run-layout-script,flow/scripts/write_abstract.tcl,$(LANE_ABSTRACT)/typical.log,RESULTS_DIR=$(LANE_RESULTS) ABSTRACT_DIR=$(LANE_ABSTRACT) VIEW=typical LIB_FILES="$(call corner-libs,TT)")
 	$(call run-layout-script,flow/scripts/write_abstract.tcl,$(LANE_ABSTRACT)/fast.log,RESULTS_DIR=$(LANE_RESULTS) ABSTRACT_DIR=$(LANE_ABSTRACT) VIEW=fast LIB_FILES="$(call corner-libs,FF)")
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/tsc_lane.gds
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_synth.odb flow/tsc_lane/config.mk $(PLACE_HOOKS) \
   flow/scripts/lane_pins.tcl flow/scripts/lane_grid.tcl
@@ -248,12 +249,12 @@ $(FLAT)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	  combinational && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {sub(/when : .*/, "")} {print}' $< > $@
 
 $(FLAT)/%.log: scripts/flat_timing.tcl $(call FLAT_SEQ_LIBS,SS) $(call FLAT_SEQ_LIBS,FF) $(FLAT_INPUTS) \
-  constraints/sagunto_tsc.sdc constraints/sagunto_tsc.shift.sdc
+  constraints/sagunto_tsc.sdc constraints/sagunto_tsc.flat.sdc constraints/sagunto_tsc.shift.sdc
 	mkdir -p $(FLAT)
 	echo "source scripts/flat_timing.tcl" | \
 	FLAT_LANE=$(FLAT_SOURCE)/tsc_lane FLAT_TOP=$(FLAT_SOURCE)/sagunto_tsc \
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	FLAT_SDC=$(if $(filter shift_%,$*),constraints/sagunto_tsc.shift.sdc,constraints/sagunto_tsc.sdc) \
+	FLAT_SDC=$(if $(filter shift_%,$*),constraints/sagunto_tsc.shift.sdc,constraints/sagunto_tsc.flat.sdc) \
 	FLAT_LIBS="$(call flat-libs,$(if $(filter %_slow,$*),SS,FF))" FLAT_OUT=$(FLAT) \
 	$(FLAT_STA) -no_splash -threads 1 > $@ 2>&1 || true
 

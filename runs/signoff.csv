@@ -2,16 +2,16 @@ name,figure,value
 tsc_lane,bench_cycles,4111
 tsc_lane,bench_latency_cycles,20
 tsc_lane,bench_samples_per_cycle,8
-tsc_lane,cell_area_um2,4584.02
+tsc_lane,cell_area_um2,4621.83
 tsc_lane,core_area_um2,7638.17
 tsc_lane,die_area_um2,8049.99
 tsc_lane,excepted_endpoints,82
 tsc_lane,exceptions,8
-tsc_lane,hold_slack_ns,0.014609
+tsc_lane,hold_slack_ns,0.015729
 tsc_lane,max_delays_ns,1
 tsc_lane,period_ns,1
-tsc_lane,power_mw,11.8924
-tsc_lane,setup_slack_ns,0.026876
+tsc_lane,power_mw,11.8643
+tsc_lane,setup_slack_ns,0.069937
 tsc_lane,synth_cells,28352
-tsc_lane,timed_endpoints,15664
-tsc_lane,wire_length_um,204764
+tsc_lane,timed_endpoints,15666
+tsc_lane,wire_length_um,203695

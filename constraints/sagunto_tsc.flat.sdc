@@ -1,0 +1,11 @@
+source constraints/sagunto_tsc.sdc
+
+# converter clocks into the core clock inside the lanes
+# timed flat, the lanes' Gray pointers, writer flags and FIFO words cross from
+# each channel clock into core_clk through two-flop synchronizers and a read
+# that the synchronized pointer qualifies. the lane's own constraints bound
+# them so, and the top alone never sees these paths.
+foreach channel {0 1 2 3 4 5 6 7} {
+  set_max_delay -ignore_clock_latency 1000 -from [get_clocks adc${channel}_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks adc${channel}_clk] -to [get_clocks core_clk]
+}
