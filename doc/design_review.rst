@@ -214,9 +214,11 @@ Test plan, and their results stand in the run records.
        has a hold race, and a lane closed alone with ideal pin arrivals does
        not see it.
      - serious
-     - Planned for the scan stitching step and not built yet. Each crossing
-       between clock pins of a lane on a chain gets a lock-up latch, and the
-       lane's constraints give an arrival window for each clock pin by mode.
+     - Each crossing between clock pins of a lane on a chain has a lock-up
+       latch (built with the scan stitching). Still open: the lane's
+       constraints give no arrival window for each clock pin by mode, and
+       flat timing in ``shift`` misses hold by 130 ps on the lanes'
+       converter-to-core paths (listed as pending).
      - scan shift simulation, flat timing in ``shift``, sign-off timing of
        the lane in ``shift``
    * - R22
