@@ -198,7 +198,7 @@ signoff:
 	status=0; \
 	signoff run signoff/tsc_lane.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/sagunto_tsc.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in scan-shift-lane scan-shift-top trunk-report bump-sources; do \
+	for check in scan-shift-lane scan-shift-top trunk-report bump-sources flat-timing clock-report reset-check; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
