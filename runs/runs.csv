@@ -8,4 +8,7 @@ routing-3,sagunto_tsc,gds,-145.40,-610.75,14.76,0,0,,lanes' core_clk branch from
 routing-4,sagunto_tsc,gds,-532.84,-68140.37,15.60,0,0,,10 taps; hold repaired under the shift constraints (1772 buffers); dropped
 routing-5,sagunto_tsc,gds,-248.16,-1867.52,10.17,0,0,,regions raised to the latest region each round; insertion reached 590 ps
 routing-6,sagunto_tsc,gds,-156.05,-1528.17,10.05,0,0,40918,aim fixed at the first round's latest region; first whole sign-off
-routing-7,sagunto_tsc,gds,-128.08,-1013.24,12.04,0,0,40881,root registers raised to the aim; divider on its own branch; srams on own leaf buffers; cfg scan input delayed
+routing-7,sagunto_tsc,gds,-128.08,-1013.24,12.04,0,0,40881,root registers raised to the aim; divider on its own branch; srams on own leaf buffers; cfg scan input delayed; second whole sign-off
+routing-8,sagunto_tsc,gds,-134.07,-925.94,14.98,0,0,40849,two 2 um straps a rail on M8 and M9 for the static drop; third whole sign-off, --record
+routing-9,sagunto_tsc,gds,-131.15,-1271.65,12.70,0,79,40861,M7 straps doubled to 1.088 um: static drop 1.15% but 79 markers of M7.W.2 (widest 0.64 um) in the sign-off deck; fourth whole sign-off, --record
+routing-10,sagunto_tsc,gds,-136.02,-1627.59,12.80,0,0,40904,M7 straps of 0.544 um every 5.4 um in place of 10.8; fifth whole sign-off, --record

@@ -1,4 +1,20 @@
 name,figure,value
+sagunto_tsc,bench_cycles,4111
+sagunto_tsc,bench_latency_cycles,20
+sagunto_tsc,bench_samples_per_cycle,8
+sagunto_tsc,cell_area_um2,3233.26
+sagunto_tsc,core_area_um2,75293.5
+sagunto_tsc,die_area_um2,76702
+sagunto_tsc,excepted_endpoints,16
+sagunto_tsc,exceptions,8
+sagunto_tsc,hold_slack_ns,-0.062866
+sagunto_tsc,max_delays_ns,1
+sagunto_tsc,period_ns,1
+sagunto_tsc,power_mw,98.5688
+sagunto_tsc,setup_slack_ns,-0.130861
+sagunto_tsc,synth_cells,10718
+sagunto_tsc,timed_endpoints,13922
+sagunto_tsc,wire_length_um,449715
 tsc_lane,bench_cycles,4111
 tsc_lane,bench_latency_cycles,20
 tsc_lane,bench_samples_per_cycle,8

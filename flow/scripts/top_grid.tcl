@@ -14,7 +14,12 @@ lassign [plan::core] core_x0 core_y0 core_x1 core_y1
 lassign [plan::die] die_x0 die_y0 die_x1 die_y1
 lassign [plan::vdd_bump_origin] bump_x bump_y
 set pitch $plan::bump_pitch
-set wide 1.6
+# M8 and M9 are thin (0.4 ohm a square), and with one 1.6 um strap a rail
+# the static drop at the table pair was 2.3% on vdd and 2.5% on vss against
+# the top's 1.7%, 18 um from a bump. Straps may be at most 2 um wide, so each
+# rail has two side by side, 6 um apart, both under the 16 um pad.
+set wide 2.0
+set sides {-3.0 3.0}
 set offset_x [expr {fmod($bump_x + $die_x0 - $core_x0 + $pitch, $pitch)}]
 set offset_y [expr {fmod($bump_y + $die_y0 - $core_y0 + $pitch, $pitch)}]
 set between [expr {$pitch / 2.0 - $wide}]
@@ -24,9 +29,16 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width $wide -spacing $between -pitch $pitch -offset $offset_y
-add_pdn_stripe -grid top -layer M9 -width $wide -spacing $between -pitch $pitch -offset $offset_x
+# M7 straps come twice as often as the kit's grids place them: every 10.8 um
+# a few clock buffers in the north band, midway between the bumps, read 1.97%
+# of drop on vdd. A wider strap breaks M7's largest width of 0.64 um.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
+foreach side $sides {
+  add_pdn_stripe -grid top -layer M8 -width $wide -spacing $between -pitch $pitch \
+    -offset [expr {fmod($offset_y + $side + $pitch, $pitch)}]
+  add_pdn_stripe -grid top -layer M9 -width $wide -spacing $between -pitch $pitch \
+    -offset [expr {fmod($offset_x + $side + $pitch, $pitch)}]
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -108,10 +108,12 @@ judge "core_clk insertion, latest register" [tcl::mathfunc::max {*}$all_highest]
 judge "core_clk skew, both levels" \
   [expr {[tcl::mathfunc::max {*}$all_highest] - [tcl::mathfunc::min {*}$all_lowest]}] 100
 
-# root registers: the reset synchronizers and the divider, clocked at the
-# root ahead of the regions
+# root registers: the reset synchronizers, brought to the regions' arrival,
+# and the divider, which the plan puts at the root ahead of them
 lassign [clock_net_spread [net_of clock_root_registers Y] ""] low mean high count
 lappend lines [format "  %-30s %8.1f %8.1f %8.1f ps  (%d sinks, not counted above)" root_registers $low $mean $high $count]
+lassign [clock_net_spread [net_of clock_divider Y] ""] low mean high count
+lappend lines [format "  %-30s %8.1f %8.1f %8.1f ps  (%d sinks, not counted above)" divider $low $mean $high $count]
 
 # transmit clock
 lassign [clock_net_spread [net_of u_clock_reset.u_mux_tx.u_cell Y] ""] low mean high count
