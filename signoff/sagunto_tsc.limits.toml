@@ -1,7 +1,7 @@
 # Sagunto-TSC top level: the specification's limits.
 # Targets hold at SS, 0.63 V, 100 C. Utilization, skew, insertion delay,
-# root-to-gate latency, the SLVT share and the outline are measured by the
-# project's own scripts; the outline joins this file at RTL freeze.
+# root-to-gate latency and the SLVT share are measured by the project's own
+# scripts. The outline, fixed at RTL freeze, is the goal on die_area_um2.
 kind = "block"
 kit = "asap7"
 cells = 28000                     # twice the top's own estimate of 14,000
@@ -36,6 +36,18 @@ name = "*"                        # scan_clk, scan shift only
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "*_rst_n"                  # core_rst_n, adc_rst_n, tx_rst_n: asynchronous, each into two-flop synchronizers
+modes = ["func"]
+input_ns = [0.0, 0.5]
+against = "pin"
+
+[[timing.port]]
+name = "s_axi_aresetn"            # asynchronous like the other raw resets, so it stands before s_axi_*
+modes = ["func"]
+input_ns = [0.0, 0.5]
+against = "pin"
 
 [[timing.port]]
 name = "adc*_data*"               # sub-ADC words, south; the converter abuts and sends its clock with them
@@ -94,3 +106,7 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"      # FIGURE latency_cycles: sub-ADC capture to output register
 max = 26
+
+[[goal]]
+figure = "die_area_um2"              # the outline at RTL freeze: 437.91 x 175.15 um, 2.5:1, 52% utilization
+max = 76702

@@ -1,7 +1,8 @@
 # Sagunto-TSC lane partition: the specification's limits.
 # Targets hold at SS, 0.63 V, 100 C. The lane's port budgets follow the
 # top's and stand in the lane's own configuration. Utilization, skew and
-# insertion delay are measured by the project's own scripts.
+# insertion delay are measured by the project's own scripts. The outline,
+# fixed at RTL freeze, is the goal on die_area_um2.
 kind = "block"
 kit = "asap7"
 cells = 60000                     # twice the lane's estimate of 30,000
@@ -27,3 +28,7 @@ name = "*"                        # scan_clk, scan shift only
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"              # the outline at RTL freeze: 103.24 x 77.97 um, 56% utilization
+max = 8050
