@@ -184,6 +184,95 @@ trunk-report: $(TOP_RESULTS)/6_final.gds
 	grep -q "every target met" $(TOP_REPORTS)/trunk_slow.txt
 	grep -q "every target met" $(TOP_REPORTS)/trunk_fast.txt
 
+# hand-off views of both levels from the routed databases: GDS, LEF,
+# netlist, and for each corner the extracted parasitics, a timing view and
+# the constraints of each mode as read. Every corner and mode is a session of
+# its own. The lane's LEF and timing views are those of abstract-lane.
+VIEWS := $(CURDIR)/build/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+view-code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+view-sdc = constraints/$(1)$(if $(filter shift,$(2)),.shift).sdc
+LANE_VIEW_LIBS = $(call corner-libs,$(call view-code,$(1)))
+TOP_VIEW_LIBS = $(call corner-libs,$(call view-code,$(1))) $(SRAM_LIBS) $(LANE_ABSTRACT)/tsc_lane_$(1).lib
+
+# $(1) level, $(2) results, $(3) corner, $(4) mode, $(5) libraries, $(6) constraints for a timing view
+WRITE_VIEW = $(call run-layout-script,flow/scripts/write_views.tcl,$(VIEWS)/$(1)/check/$(4)_$(3).log, \
+  RESULTS_DIR=$(2) VIEWS_DIR=$(VIEWS)/$(1) DESIGN=$(1) VIEW=$(3) MODE=$(4) LIB_FILES="$(5)" \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MODEL_SDC=$(6))
+# $(1) level, $(2) results, $(3) corner, $(4) mode, $(5) libraries
+WRITE_CONSTRAINTS = $(call run-layout-script,flow/scripts/write_constraints.tcl,$(VIEWS)/$(1)/check/$(4)_$(3)_sdc.log, \
+  RESULTS_DIR=$(2) SPEF=$(VIEWS)/$(1)/$(1)_$(3).spef SDC=$(call view-sdc,$(1),$(4)) \
+  OUTPUT=$(VIEWS)/$(1)/$(1)_$(4)_$(3).sdc ARRIVALS=$(VIEWS)/$(1)/check/$(4)_$(3).arrivals LIB_FILES="$(5)")
+
+.PHONY: views views-lane views-top views-check
+
+views: views-lane views-top
+	$(MAKE) views-check
+
+views-lane: $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scripts/write_constraints.tcl
+	rm -rf $(VIEWS)/tsc_lane && mkdir -p $(VIEWS)/tsc_lane/check
+	cp $(LANE_RESULTS)/6_final.gds $(VIEWS)/tsc_lane/tsc_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(VIEWS)/tsc_lane/tsc_lane.v
+	cp $(LANE_ABSTRACT)/tsc_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/tsc_lane_$(corner).lib) $(VIEWS)/tsc_lane/
+	$(foreach corner,$(VIEW_CORNERS),$(call WRITE_VIEW,tsc_lane,$(LANE_RESULTS),$(corner),func,$(call LANE_VIEW_LIBS,$(corner)),);)
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_CONSTRAINTS,tsc_lane,$(LANE_RESULTS),$(corner),$(mode),$(call LANE_VIEW_LIBS,$(corner)));))
+
+views-top: $(TOP_RESULTS)/6_final.gds $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scripts/write_constraints.tcl
+	rm -rf $(VIEWS)/sagunto_tsc && mkdir -p $(VIEWS)/sagunto_tsc/check
+	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/sagunto_tsc/sagunto_tsc.gds
+	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/sagunto_tsc/sagunto_tsc.v
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_VIEW,sagunto_tsc,$(TOP_RESULTS),$(corner),$(mode),$(call TOP_VIEW_LIBS,$(corner)),$(call view-sdc,sagunto_tsc,$(mode)));))
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_CONSTRAINTS,sagunto_tsc,$(TOP_RESULTS),$(corner),$(mode),$(call TOP_VIEW_LIBS,$(corner)));))
+	ls $(VIEWS)/sagunto_tsc
+
+# The top's timing views, instantiated alone and timed with the constraints
+# as sign-off read them, against sign-off's port timing of the same layout.
+# Sign-off's reference registers are timed on the routed top first, since the
+# views' clock pins are ideal. The fast view handed over as the slow one must
+# fail.
+VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/sagunto_tsc
+VIEWS_TOLERANCE := 20
+VIEWS_CHECK := $(VIEWS)/sagunto_tsc/check
+COMPARE_VIEWS = $(PYTHON) scripts/compare_views.py --design sagunto_tsc --sta $(FLAT_STA) \
+  --signoff $(VIEWS_SIGNOFF)/timing --arrivals $(VIEWS_CHECK)/signoff --tolerance $(VIEWS_TOLERANCE)
+SIGNOFF_ARRIVALS = $(call run-layout-script,flow/scripts/write_constraints.tcl,$(VIEWS_CHECK)/signoff/$(2)_$(1).log, \
+  RESULTS_DIR=$(TOP_RESULTS) SPEF=$(VIEWS)/sagunto_tsc/sagunto_tsc_$(1).spef SDC=$(call view-sdc,sagunto_tsc,$(2)) \
+  OUTPUT=$(VIEWS_CHECK)/signoff/$(2)_$(1).sdc ARRIVALS=$(VIEWS_CHECK)/signoff/$(2)_$(1).arrivals \
+  REFERENCES=$(VIEWS_SIGNOFF)/timing/$(2)/$(call view-code,$(1))/effective.sdc LIB_FILES="$(call TOP_VIEW_LIBS,$(1))")
+
+views-check:
+	rm -rf $(VIEWS_CHECK)/signoff && mkdir -p $(VIEWS_CHECK)/signoff
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call SIGNOFF_ARRIVALS,$(corner),$(mode));))
+	$(COMPARE_VIEWS) --views $(VIEWS)/sagunto_tsc --work $(VIEWS_CHECK)/compare --report $(VIEWS_CHECK)/compare.txt \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(call view-code,$(corner)) $(call corner-libs,$(call view-code,$(corner))))
+	rm -rf $(VIEWS)/broken && mkdir -p $(VIEWS)/broken/check
+	cp $(VIEWS)/sagunto_tsc/sagunto_tsc.v $(VIEWS)/sagunto_tsc/sagunto_tsc_func_slow.sdc $(VIEWS)/broken/
+	cp $(VIEWS_CHECK)/func_slow.arrivals $(VIEWS)/broken/check/
+	cp $(VIEWS)/sagunto_tsc/sagunto_tsc_fast.lib $(VIEWS)/broken/sagunto_tsc_slow.lib
+	if $(COMPARE_VIEWS) --views $(VIEWS)/broken --work $(VIEWS)/broken/check/compare \
+	  --report $(VIEWS)/broken/check/compare.txt --modes func --corner slow:SS $(call corner-libs,SS) \
+	  > $(VIEWS)/broken/check/compare.log 2>&1; then \
+	  echo "views check: passed with the fast view as the slow one"; exit 1; \
+	fi
+	grep "^views against sign-off" $(VIEWS)/broken/check/compare.txt | grep -v "every group within"
+	echo "views check: the fast view as the slow one fails as it must"
+
+# trunk plan: the gates, the trunk's branches with their buffers, and the
+# latency at each gate and branch end, read from the routed top at the slow
+# and fast corners, each in a session of its own, into doc/trunk_plan.rst
+TRUNK_PLAN = $(call run-layout-script,flow/scripts/trunk_plan.tcl,$(TOP_REPORTS)/trunk_plan_$(1).log, \
+  RESULTS_DIR=$(TOP_RESULTS) OUTPUT=$(TOP_REPORTS)/trunk_plan_$(1).txt \
+  LIB_FILES="$(call corner-libs,$(2)) $(SRAM_LIBS) $(LANE_ABSTRACT)/tsc_lane_$(1).lib")
+
+.PHONY: trunk-plan
+
+trunk-plan: $(TOP_RESULTS)/6_final.gds
+	$(call TRUNK_PLAN,slow,SS)
+	$(call TRUNK_PLAN,fast,FF)
+	$(PYTHON) scripts/trunk_plan.py --run $(RUN) --slow $(TOP_REPORTS)/trunk_plan_slow.txt \
+	  --fast $(TOP_REPORTS)/trunk_plan_fast.txt --output doc/trunk_plan.rst
+
 early-top: $(TOP_SYNTH)/sagunto_tsc.v
 	signoff run signoff/sagunto_tsc.toml --early $(TOP_SYNTH)/sagunto_tsc.v
 

@@ -1,0 +1,328 @@
+Sagunto-TSC chip integration
+============================
+
+``sagunto_tsc`` is a hard macro of 437.912 x 175.154 um in ASAP7, with four
+hardened lanes (``tsc_lane``, 103.242 x 77.972 um) inside it. It takes the
+eight sub-ADC streams of one converter at its south edge, delivers the
+corrected 96-bit stream to the downconverter at its north edge, serves an
+AXI4-Lite slave on the east edge and carries a 256-bit DAC bus from west to
+east. The chip places one copy for each converter.
+
+The ports, registers and reset behaviour are defined in the Sagunto-TSC
+interface, and the design's sizes and budgets in the Sagunto-TSC
+specification. This manual adds what the chip needs to place, supply,
+connect, clock and test the macro. Figures come from the layouts of run
+``base`` at commit 8fd6799 unless another run is named.
+
+Views
+-----
+
+``make views`` writes the views of both levels from the routed databases
+(runs section Hand-off views). The top's are in ``build/views/sagunto_tsc/``:
+
+==================================  ==============================================
+file                                contents
+==================================  ==============================================
+``sagunto_tsc.gds``                 layout, the lanes' layouts merged in
+``sagunto_tsc.lef``                 abstract: outline, pins, obstructions
+``sagunto_tsc.v``                   netlist, without fill and tap cells
+``sagunto_tsc_CORNER.lib``          timing view in ``func``, for slow, typical
+                                    and fast
+``sagunto_tsc_shift_CORNER.lib``    timing view in ``shift``
+``sagunto_tsc_CORNER.spef``         extracted parasitics
+``sagunto_tsc_MODE_CORNER.sdc``     the constraints of ``func`` and ``shift`` as
+                                    read on the routed top at that corner
+==================================  ==============================================
+
+The lane's views in ``build/views/tsc_lane/`` are those that the top was
+built with. The lane's timing view relates every arc of ``rx_clk`` and
+``shadow_clk`` to its ``core_clk`` pin, so it serves the top's flow and not
+the timing of a lane placed elsewhere.
+
+The timing views were written with the clock trees built and without the
+inputs' driving cell. Their arcs carry no derate, although the constraints
+that they were written from set one, so the chip applies the
+specification's derates to them (5% early and late), as the comparison with
+sign-off does. The views cannot credit a common clock path between a port's
+reference and the registers behind it, which left the AXI inputs up to
+71 ps more pessimistic than sign-off at the slow corner in the views check.
+They have no arc to ``cfg_clk_out`` (section Configuration clock and AXI).
+
+Pins
+----
+
+Every signal pin lies on the die's edge. The top's pins are on M4 on the
+west and east edges and on M5 on the north and south edges, placed by
+``flow/scripts/top_pins.tcl``. The lane's are all on M5.
+
+=====  =====  ====  ======================================================
+level  edge   pins  ports, from west to east or from south to north
+=====  =====  ====  ======================================================
+top    south  118   under lane k the words, valids and clocks of channels
+                    k and k + 4 (x 51.6 to 427.5 um); in the centre channel
+                    at x 222.4 to 222.6 um ``core_rst_n``, ``adc_rst_n``,
+                    ``test_mode``, ``scan_clk``, ``core_clk``, ``scan_en``
+top    north  98    ``dout_data`` samples k and k + 4 above lane k (x 101.2
+                    to 336.7 um); ``dout_valid`` and ``tdd_rx_en`` at the
+                    centre (x 220.4 um)
+top    east   372   ``cfg_clk_out`` and ``s_axi_aresetn`` (y 84.0 um), the
+                    write channels (y 109.6 to 112.5 um), the read channels
+                    (y 121.2 to 123.7 um), ``dac_out`` (y 142.5 to
+                    154.8 um)
+top    west   298   ``tx_clk`` and ``tx_rst_n`` (y 85.6 um), ``scan_in``
+                    and ``scan_out`` (y 101.4 to 103.3 um), ``dac_in``
+                    (y 140.1 to 152.4 um)
+lane   south  29    channel 0 (x 50.0 to 50.6 um), ``adc_rst_n``, channel 1
+                    (x 93.9 to 94.5 um)
+lane   north  358   exchange buses, the three core clock pins at x 52.5 um,
+                    outputs, status, control, scan and coefficients
+=====  =====  ====  ======================================================
+
+The DAC bus enters and leaves at the height of the north band, so a chip
+bus that passes the macro meets it there. The converter abuts the south
+edge, since its words are timed from the clock pins of the same edge
+(section Converter).
+
+Supply and bumps
+----------------
+
+The macro has one supply, ``VDD`` at 0.63 V (slow corner) and ``VSS``. Its
+supply pins are the straps on M9. Each rail has a pair of 2 um straps, 6 um
+apart, every 50 um on M8 and M9, which alternate between the rails. The
+chip's bumps land on them on a 50 um pitch for each rail:
+
+.. code-block:: text
+
+   VDD bumps      x = 18.96 + 50 i, y = 18.10 + 50 j   (um from the macro's origin)
+   VSS bumps      x = 43.96 + 50 i, y = 43.10 + 50 j
+
+Each bump is modelled as a 16 um pad that feeds both straps of its pair, at
+nine points along each (``[power]`` of the top's sign-off configuration,
+written by ``make bump-sources``). Below M8 the grid has straps on M7, M6
+and M5 every 5.4 um and rails on M1 and M2. The lanes' M5 straps are their
+supply pins and join the top's M6 straps.
+
+The static drop limit of 2% of the supply for each rail is divided between
+the levels, because a lane cell is fed through both grids:
+
+=====  =====  =============  ================================================
+level  share  at 0.63 V      figure
+=====  =====  =============  ================================================
+lane   0.3%   1.9 mV         0.12%, the lane's last whole sign-off (commit
+                             2b8eb86)
+top    1.7%   10.7 mV        within the share on layout 10, the top's last
+                             whole sign-off; 1.15% on the worse rail on
+                             layout 9 (runs section First routing)
+=====  =====  =============  ================================================
+
+The limit holds from the bump to the cell, so the package and the bumps
+themselves are the chip's. The ten SRAMs draw an estimated 32.5 mW (five
+``fakeram_256x64`` at 4.0 mW and five ``fakeram7_256x32`` at 2.5 mW), and
+each capture pair stands on a VDD bump column. Sign-off's power figures are
+98.6 mW for the top and 11.9 mW for the lane (``runs/signoff.csv``, the
+last whole run of each level).
+
+Converter
+---------
+
+The eight sub-ADCs abut the south edge. Each sends its words on its own
+clock, all eight from one sampling source, so they share a frequency and
+have fixed, unknown phases. A word and its valid are timed at the pins from
+the channel's own ``adcN_clk`` pin: they may change from the edge on and
+must be settled 350 ps after it.
+
+After ``adc_rst_n`` rises, the converter raises ``adcN_valid`` in all eight
+channels on the same frame and holds it high until the next adc reset. The
+rise must come at least 8 cycles of ``adcN_clk`` after the release (the
+Sagunto-TSC interface, section Converter contract). A channel whose valid is
+high in its first cycle out of reset never starts and sets its
+``valid_early`` status bit, and the read side then waits for the next adc
+reset.
+
+Resets
+------
+
+Every reset is active low and asynchronous at its pin, and each is
+synchronized inside the macro in every domain that it reaches. They need no
+order: the four-state reset check passes with the resets released apart, in
+reverse order and together (runs section Reset check and coverage).
+
+=================  ============  ================  ==========================
+reset              clock that    least length      note
+                   must run
+=================  ============  ================  ==========================
+``core_rst_n``     ``core_clk``  1 core cycle      stops ``cfg_clk_out`` low
+                                                   while it lasts
+``adc_rst_n``      every         1 cycle of each   valids low until 8 cycles
+                   ``adcN_clk``  ``adcN_clk``      after the release
+``s_axi_aresetn``  ``core_clk``  4 core cycles     may be released with
+                                                   ``core_rst_n``
+``tx_rst_n``       ``tx_clk``    1 ``tx_clk``      ``dac_out`` zero until
+                                 cycle             two edges after release
+=================  ============  ================  ==========================
+
+The least lengths are those that the same check pulses. A configuration reset that comes with a
+core reset is held inside the macro until four ``cfg_clk`` edges after the
+divider starts, so both may be released together at power-up.
+
+The raw resets are bounded, not timed: at most 1.0 ns from the pin to each
+first synchronizer stage, and no hold check. The top's sign-off slack run on
+these layouts misses that bound by 136 ps at the slow corner, which is open
+(``signoff/pending``).
+
+Clocks
+------
+
+===============  ========  ====================================================
+clock            period    source and use
+===============  ========  ====================================================
+``core_clk``     1.000 ns  south edge, centre channel; the core and the lanes
+``adcN_clk``     1.000 ns  the sub-ADCs, asynchronous to ``core_clk``
+``tx_clk``       1.000 ns  west edge, asynchronous to every other clock; the
+                           pass-through only
+``scan_clk``     10.0 ns   south edge; every clock root in ``shift``
+``cfg_clk_out``  2.000 ns  output, ``core_clk`` divided by two
+===============  ========  ====================================================
+
+Every time in the constraints counts from the edge at the macro's clock pin.
+The port budgets of ``tdd_rx_en``, the corrected output, the scan ports and
+the pass-through count from the clock's mean arrival at the macro's
+registers, which the constraints take from the register nearest that mean
+(``-reference_pin``). A chip register that talks to the macro must
+therefore be clocked at about that arrival:
+
+=============  ==============  ==============  ==============
+clock          slow            typical         fast
+=============  ==============  ==============  ==============
+``core_clk``   434.9-512.4 ps  305.3-357.4 ps  231.7-269.6 ps
+``tx_clk``     273.8-317.2 ps  198.6-229.5 ps  156.1-180.0 ps
+``scan_clk``   455.1-533.7 ps                  243.3-281.9 ps
+=============  ==============  ==============  ==============
+
+The figures are the early and late arrival at the reference register of the
+delivered constraints, in ``func`` and for ``scan_clk`` in ``shift``.
+
+Arrival windows at the clock pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The macro's own clock pins take the edge as the origin and ask no window of
+the chip. Inside it, each lane's clock pins must receive the edge within the
+window that the lane was closed for. The lane's constraints in
+``constraints/tsc_lane.sdc`` do not give these windows yet, so the window
+columns of the table below are to be filled from that file when they do.
+The arrival columns are the latency from the macro's ``core_clk`` pin to
+each lane pin on the routed top (Clock trunk plan, section Branch ends),
+lowest to highest over the four lanes in ``func``. The
+converter pins are fed from the south strip's muxes and are not in the
+trunk plan.
+
+.. table:: Lane clock pin windows
+
+   ==============  ==============  ==============  ==============  ==============
+   lane pin        arrival, slow   arrival, fast   window, slow    window, fast
+   ==============  ==============  ==============  ==============  ==============
+   ``core_clk``    314.5-320.1 ps  175.9-179.6 ps
+   ``rx_clk``      315.7-317.8 ps  170.2-173.0 ps
+   ``shadow_clk``  335.6-364.2 ps  179.2-190.0 ps
+   ``adc0_clk``
+   ``adc1_clk``
+   ==============  ==============  ==============  ==============  ==============
+
+In ``shift`` the lanes' converter pins take the scan clock through the south
+strip's muxes about 460 ps before the core pins take it through the trunk
+(runs section Flat timing).
+
+Configuration clock and AXI
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``cfg_clk_out`` is ``cfg_clk``, the core clock divided by two at the root,
+and the AXI master must run on it. The AXI budgets count from its edge at
+the pin: an input may change up to 1.0 ns after that edge and must hold
+until the edge itself, and an output is valid 1.0 ns before the next edge
+and holds through the edge. A core reset stops ``cfg_clk_out`` low, and in
+``shift`` it carries ``scan_clk``.
+
+The timing views have no arc from ``core_clk`` to ``cfg_clk_out``. Its
+latency, from the edge at ``core_clk`` to the edge at ``cfg_clk_out``, early
+to late, is:
+
+========  ==============  ==============  ==============
+mode      slow            typical         fast
+========  ==============  ==============  ==============
+``func``  446.6-523.7 ps  311.0-362.5 ps  234.6-272.1 ps
+========  ==============  ==============  ==============
+
+Data path
+---------
+
+Receive enable
+^^^^^^^^^^^^^^
+
+``tdd_rx_en`` is sampled on ``core_clk`` by a register beside its pin at the
+north edge and may arrive up to 550 ps after the edge, counted from the
+mean arrival above, with no hold time beyond it. Frames read while the
+retimed enable is low are invalid, and the stages stop 16 cycles after it
+falls (the Sagunto-TSC interface, section Receive slots).
+
+Output alignment
+^^^^^^^^^^^^^^^^
+
+``dout_data`` and ``dout_valid`` leave a register on ``core_clk`` and are
+valid 450 ps before the next edge. The stream has no back-pressure, and
+``dout_data`` is zero while ``dout_valid`` is low. A sample leaves 20 core
+cycles after the sub-ADC capture register of the earliest channel took it
+(bench run ``+test=workload`` of sign-off). The downconverter's alignment
+buffer is sized to 26 cycles, so 6 cycles are left. The latency is the same
+after every kind of restart, within one cycle of converter phase.
+
+Pass-through
+^^^^^^^^^^^^
+
+``dac_out`` repeats ``dac_in`` two ``tx_clk`` cycles later, through two
+register stages in the north band. Both ports have 400 ps against the mean
+arrival of ``tx_clk``, in and out. ``dac_out`` is zero from at most four
+``tx_clk`` edges after ``tx_rst_n`` falls until at least two edges after it
+rises, and follows ``dac_in`` again from at most eight edges after the
+release.
+
+Scan
+----
+
+The macro has 20 scan chains, each between a pair of ports: ``scan_in[4k+3:4k]``
+and ``scan_out[4k+3:4k]`` for lane k and ``scan_in[19:16]`` and
+``scan_out[19:16]`` for the top. ``test_mode`` at 1 selects ``scan_clk`` at
+every clock root, ``cfg_clk`` included, and ``scan_en`` at 1 shifts the
+chains and opens every clock gate. Both are 0 in functional operation.
+
+``scan_clk`` shifts at 100 MHz. In ``shift`` every port has 4.0 ns against
+the scan clock's mean arrival, in and out. A lock-up latch stands at
+every change of clock region in a chain, so that the trunk's difference in
+arrival cannot race a shift:
+
+=====  =====  ======  =======
+level  chain  flops   latches
+=====  =====  ======  =======
+lane   0      964     0
+lane   1      964     0
+lane   2      997     1
+lane   3      930     3
+top    16     662     0
+top    17     553     0
+top    18     630     2
+top    19     613     3
+=====  =====  ======  =======
+
+The figures are those of the Layout flow, section Scan chains. ASAP7's scan
+flop has only an inverted output, so a bit's polarity at ``scan_out``
+depends on the flops it passed. ``make scan-shift-lane`` and ``make
+scan-shift-top`` trace each chain and shift a pattern through it.
+
+Estimates
+---------
+
+The SRAMs have typical views only. Sign-off derates their delays by 10% at
+every corner, and these figures rest on them:
+
+* every timing figure of a path through an SRAM, in both modes,
+* the SRAMs' power (32.5 mW) and so the top's power and its static drop,
+* the arrival at the capture region's SRAM clock pins, which load its tree.

@@ -1,0 +1,43 @@
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+set design $::env(DESIGN)
+set view $::env(VIEW)
+set views $::env(VIEWS_DIR)
+set name [expr {$::env(MODE) eq "func" ? "${design}_$view" : "${design}_$::env(MODE)_$view"}]
+
+# extraction
+# The platform has one set of extraction rules, so every corner gets the same
+# wires; only the cells' corner differs between the sessions. A later mode
+# reads the corner's extraction back.
+if {$::env(MODE) eq "func"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views/${design}_$view.spef
+}
+read_spef $views/${design}_$view.spef
+
+# timing view and abstract
+# The view is written from the mode's constraints without set_driving_cell,
+# which would add the driver's delay to every arc.
+if {$::env(MODEL_SDC) ne ""} {
+  set source [open $::env(MODEL_SDC)]
+  set model_sdc $views/check/${name}_model.sdc
+  set target [open $model_sdc w]
+  foreach line [split [read $source] "\n"] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+      puts $target $line
+    }
+  }
+  close $source
+  close $target
+  set ::clock_tree_built 1
+  read_sdc $model_sdc
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name $name $views/$name.lib
+  if {$::env(MODE) eq "func" && $view eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  }
+}
