@@ -156,7 +156,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_synth.odb flow/sagunto_tsc/config.m
 route-top: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(ROUTE_HOOKS) \
-  flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl $(LANE_RESULTS)/6_final.gds
+  flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/top_input_hold.tcl \
+  $(LANE_RESULTS)/6_final.gds
 	$(call TOP_LAYOUT,clean_cts clean_route clean_finish)
 	$(call TOP_LAYOUT,finish)
 	grep -v "^ " $(TOP_REPORTS)/routed_timing.txt | head -24

@@ -92,11 +92,13 @@ set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # raw resets
+# their budget counts from the clock pin, not from the mean arrival, because the
+# bound below drops the capture clock's latency and the launch must not carry it.
 set core_resets [get_ports {core_rst_n adc_rst_n s_axi_aresetn}]
-set_input_delay {*}$core -max 500 $core_resets
-set_input_delay {*}$core -min 0 $core_resets
-set_input_delay {*}$tx -max 500 [get_ports tx_rst_n]
-set_input_delay {*}$tx -min 0 [get_ports tx_rst_n]
+set_input_delay -clock core_clk -max 500 $core_resets
+set_input_delay -clock core_clk -min 0 $core_resets
+set_input_delay -clock tx_clk -max 500 [get_ports tx_rst_n]
+set_input_delay -clock tx_clk -min 0 [get_ports tx_rst_n]
 # every raw reset is asynchronous at its pin and reaches registers only through
 # two-flop synchronizers, in the lanes too, so it is bounded rather than timed
 # against one clock.

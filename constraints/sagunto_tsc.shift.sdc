@@ -34,7 +34,7 @@ set_load 10 [all_outputs]
 # every port on the scan clock
 set scan [at_mean_arrival scan_clk]
 set inputs [get_ports {
-  core_rst_n adc_rst_n s_axi_aresetn tx_rst_n scan_in* adc*_data* adc*_valid tdd_rx_en dac_in*
+  scan_in* adc*_data* adc*_valid tdd_rx_en dac_in*
   s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready
   s_axi_araddr* s_axi_arvalid s_axi_rready
 }]
@@ -46,3 +46,11 @@ set_input_delay {*}$scan -max 4000 $inputs
 set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 4000 $outputs
 set_output_delay {*}$scan -min 0 $outputs
+
+# raw resets
+# timed on the scan clock like every other port, hold included. their
+# synchronizers are clocked after the mean arrival, so the flow delays each
+# reset input at the endpoints that would miss hold.
+set resets [get_ports {core_rst_n adc_rst_n s_axi_aresetn tx_rst_n}]
+set_input_delay {*}$scan -max 4000 $resets
+set_input_delay {*}$scan -min 0 $resets

@@ -380,22 +380,31 @@ Pins
 =====  =========================================================  ====  =======
 edge   top ports                                                  pins  length
 =====  =========================================================  ====  =======
-south  ``adcN_clk``, ``adcN_data``, ``adcN_valid`` under lane N   118   23 um
-       mod 4, and in the centre channel ``core_clk``,
+south  ``adcN_clk``, ``adcN_data``, ``adcN_valid`` under lane N   150   29 um
+       mod 4, ``scan_in`` and ``scan_out`` bits 4k+3:4k under
+       lane k, and in the centre channel ``core_clk``,
        ``scan_clk``, ``core_rst_n``, ``adc_rst_n``,
        ``test_mode``, ``scan_en``
 north  ``dout_data`` (samples k and k+4 above lane k),            98    19 um
        ``dout_valid``, ``tdd_rx_en`` at the centre
 east   ``s_axi_*``, ``s_axi_aresetn``, ``cfg_clk_out``,           372   71 um
        ``dac_out``
-west   ``tx_clk``, ``tx_rst_n``, ``dac_in``, ``scan_in``,         298   57 um
-       ``scan_out``
+west   ``tx_clk``, ``tx_rst_n``, ``dac_in``, ``scan_in`` and      266   51 um
+       ``scan_out`` bits 19:16
 =====  =========================================================  ====  =======
 
 The length is the edge that the pins need at four tracks of M4 or M5 each
 (0.192 um), against edges of 415 and 166 um. A lane has its adc ports on its
 south edge and its other 334 pins on its north edge, where they need 64 um of
 the 94 um. Its three clock pins sit at the middle of that edge.
+
+A lane's scan ports stand on the top's south edge right under the lane's own
+scan pins, so that their wires cross the lane on M6 and M7, about 90 um from
+pin to port in run ``top-3``. In ``func`` these ports keep the 500 ps budget
+of the other core ports, and the lane takes 365 ps of the cycle from its
+clock pin to a scan output, which leaves too little for a wire to the west
+edge from the far lanes. The top's own four chains start and end at top
+registers and keep their ports on the west edge.
 
 Layers and power
 ^^^^^^^^^^^^^^^^

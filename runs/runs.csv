@@ -12,3 +12,6 @@ routing-7,sagunto_tsc,gds,-128.08,-1013.24,12.04,0,0,40881,root registers raised
 routing-8,sagunto_tsc,gds,-134.07,-925.94,14.98,0,0,40849,two 2 um straps a rail on M8 and M9 for the static drop; third whole sign-off, --record
 routing-9,sagunto_tsc,gds,-131.15,-1271.65,12.70,0,79,40861,M7 straps doubled to 1.088 um: static drop 1.15% but 79 markers of M7.W.2 (widest 0.64 um) in the sign-off deck; fourth whole sign-off, --record
 routing-10,sagunto_tsc,gds,-136.02,-1627.59,12.80,0,0,40904,M7 straps of 0.544 um every 5.4 um in place of 10.8; fifth whole sign-off, --record
+top-1,sagunto_tsc,gds,30.64,0,13.97,0,0,40850,raw resets' input delay from the clock pin; lanes' scan ports on the south edge under each lane; 6 delay buffers on the resets' shift hold paths
+top-2,sagunto_tsc,gds,30.64,0,13.97,0,0,40856,as top-1 with dac_in among the delayed inputs: 89 delay buffers
+top-3,sagunto_tsc,gds,30.64,0,13.97,0,0,40868,as top-2 with a shift hold margin of 25 ps on the delayed inputs: 254 delay buffers

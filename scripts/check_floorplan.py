@@ -254,7 +254,10 @@ def top_pin_rule(name, lanes, die):
         return "north", (middle - CENTRE_SPAN, middle + CENTRE_SPAN)
     if name.startswith("s_axi_") or name in ("cfg_clk_out",) or name.startswith("dac_out"):
         return "east", None
-    if name in ("tx_clk", "tx_rst_n") or re.match(r"(dac_in|scan_in|scan_out)\[", name):
+    match = re.match(r"scan_(in|out)\[(\d+)\]", name)
+    if match and int(match.group(2)) < 16:
+        return "south", spans[int(match.group(2)) // 4]
+    if name in ("tx_clk", "tx_rst_n") or match or name.startswith("dac_in["):
         return "west", None
     return None
 
@@ -481,21 +484,35 @@ def run(args, placed_path):
     return checker.failures
 
 
-def self_test(args):
-    """Moves one north pin of the placed DEF to the south edge and expects the
-    pin check alone to fail on the copy."""
-    text = open(args.placed).read()
-    victim = "coef_swap" if args.level == "tsc_lane" else "tdd_rx_en"
-    pattern = re.compile(rf"(-\s+{victim}\s[^;]*?\+\s+(?:PLACED|FIXED)\s*\(\s*-?\d+\s+)(-?\d+)(\s*\)\s*)(\S+)", re.S)
-    die = re.search(r"DIEAREA\s*\(\s*-?\d+\s+(-?\d+)", text)
-    moved, count = pattern.subn(lambda match: match.group(1) + die.group(1) + match.group(3) + "S", text)
+def move_pin(text, victim, edge):
+    """Returns a copy of the DEF text with one pin moved onto the south or west edge."""
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)", text)
+    pattern = re.compile(rf"(-\s+{re.escape(victim)}\s[^;]*?\+\s+(?:PLACED|FIXED)\s*\(\s*)(-?\d+)(\s+)(-?\d+)(\s*\)\s*)(\S+)", re.S)
+    if edge == "south":
+        replace = lambda match: match.group(1) + match.group(2) + match.group(3) + die.group(2) + match.group(5) + "S"
+    else:
+        replace = lambda match: match.group(1) + die.group(1) + match.group(3) + match.group(4) + match.group(5) + "W"
+    moved, count = pattern.subn(replace, text)
     if count != 1:
-        raise Unreadable(f"self-test: pin {victim} not found in {args.placed}")
-    with tempfile.NamedTemporaryFile("w", suffix=".def", delete=False) as copy:
-        copy.write(moved)
-    print(f"self-test: {victim} moved to the south edge in {copy.name}")
-    failures = run(args, copy.name)
-    return failures == ["pin sides"]
+        raise Unreadable(f"self-test: pin {victim} not found once in the placed DEF")
+    return moved
+
+
+def self_test(args):
+    """Moves one pin of the placed DEF off its edge at a time, a north pin to
+    the south edge and, at the top, a lane's scan output to the west edge, and
+    expects the pin check alone to fail on each copy."""
+    text = open(args.placed).read()
+    cases = [("coef_swap", "south")] if args.level == "tsc_lane" else \
+        [("tdd_rx_en", "south"), ("scan_out[12]", "west")]
+    caught = True
+    for victim, edge in cases:
+        with tempfile.NamedTemporaryFile("w", suffix=".def", delete=False) as copy:
+            copy.write(move_pin(text, victim, edge))
+        print(f"self-test: {victim} moved to the {edge} edge in {copy.name}")
+        failures = run(args, copy.name)
+        caught = caught and failures == ["pin sides"]
+    return caught
 
 
 def main():
@@ -512,7 +529,7 @@ def main():
         failures = run(args, args.placed)
         if args.self_test:
             caught = self_test(args)
-            print(f"{'PASS' if caught else 'FAIL'} self-test: the moved pin is "
+            print(f"{'PASS' if caught else 'FAIL'} self-test: every moved pin is "
                   f"{'caught by the pin check alone' if caught else 'not caught as expected'}")
             if not caught:
                 failures.append("self-test")

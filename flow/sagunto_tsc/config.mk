@@ -74,7 +74,15 @@ export SETUP_SLACK_MARGIN = 20
 # The shift mode's hold repair that the lane gets before its fill is left
 # out here. At the top it put 1,772 buffers on functional paths, whose
 # setup it cannot see in that mode, and the functional setup slack fell
-# from -269 to -533 ps.
+# from -269 to -533 ps. Only the inputs that miss hold in shift, the raw
+# resets and the pass-through, get delay buffers on their own wires. Their
+# margin is wider than the functional one, because sign-off's extraction
+# read 11 ps less hold slack at the fast corner on these paths than the
+# flow's.
+export SHIFT_SDC = $(dir $(DESIGN_CONFIG))../../constraints/sagunto_tsc.shift.sdc
+export INPUT_HOLD_PORTS = core_rst_n adc_rst_n s_axi_aresetn tx_rst_n dac_in*
+export INPUT_HOLD_MARGIN = 25
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/top_input_hold.tcl
 # The supply drop is judged at sign-off, against the bumps, so the flow's own
 # analysis, which cannot take M8 and M9, is left out.
 export PWR_NETS_VOLTAGES =

@@ -21,6 +21,23 @@ foreach lane {0 1 2 3} {
   }
 }
 
+# south: each lane's scan ports under that lane, below its own scan pins on
+# the north edge, because in functional mode they keep the core ports' budget
+# and a wire to a far edge does not fit in it
+foreach lane {0 1 2 3} {
+  lassign [plan::lane_origin $lane] lane_x lane_y
+  set ports {}
+  set span {}
+  foreach name {scan_in scan_out} {
+    for {set chain 0} {$chain < 4} {incr chain} {
+      lappend ports "${name}\[[expr {4 * $lane + $chain}]\]"
+      lappend span [expr {$lane_x + [plan::lane_pin_x "${name}\[$chain\]"]}]
+    }
+  }
+  spread_groups bottom [expr {[tcl::mathfunc::min {*}$span] - 2.0}] \
+    [expr {[tcl::mathfunc::max {*}$span] + 2.0}] [list $ports]
+}
+
 # south, centre channel: clocks, resets and test controls beside the root
 lassign [plan::lane_origin 1] lane1_x lane1_y
 lassign [plan::lane_origin 2] lane2_x lane2_y
@@ -43,13 +60,14 @@ spread_groups top [expr {$middle - 1.5}] [expr {$middle + 1.5}] [list \
   [ports_of {dout_valid tdd_rx_en}]]
 
 # west and east: the pass-through bus at the height of the north band, where
-# its two register columns stand, with the tx controls and scan below it on
-# the west and the axi port below it on the east, beside the register file
+# its two register columns stand, with the tx controls and the top's own scan
+# ports below it on the west and the axi port below it on the east, beside the
+# register file
 set band [expr {[plan::sram_bottom] + [lindex [plan::master_size fakeram_256x64] 1]}]
 spread_groups left [expr {$band + 1.0}] [expr {$die_y1 - 1.0}] [list [ports_of dac_in]]
 spread_groups left [expr {[plan::lane_top]}] [expr {$band - 1.0}] [list \
   [ports_of {tx_clk tx_rst_n}] \
-  [ports_of {scan_in scan_out}]]
+  [list {*}[lrange [port_bits scan_in] 16 19] {*}[lrange [port_bits scan_out] 16 19]]]
 spread_groups right [expr {$band + 1.0}] [expr {$die_y1 - 1.0}] [list [ports_of dac_out]]
 spread_groups right [expr {[plan::lane_top]}] [expr {$band - 1.0}] [list \
   [ports_of {cfg_clk_out s_axi_aresetn}] \
