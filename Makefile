@@ -232,10 +232,14 @@ FLAT := $(CURDIR)/build/flat
 FLAT_SOURCE ?= $(CURDIR)/build/signoff
 FLAT_STA ?= sta
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_LANES := u_lane0 u_lane1 u_lane2 u_lane3
 FLAT_SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(FLAT)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 flat-libs = $(call FLAT_SEQ_LIBS,$(1)) $(filter-out %_$(1)_nldm_220123.lib,$(call corner-libs,$(1))) $(SRAM_LIBS)
-FLAT_INPUTS := $(foreach level,tsc_lane sagunto_tsc,$(FLAT_SOURCE)/$(level)/layout/final.v \
-  $(FLAT_SOURCE)/$(level)/parasitics/SS.spef $(FLAT_SOURCE)/$(level)/parasitics/FF.spef)
+FLAT_INPUTS := $(FLAT_SOURCE)/tsc_lane/layout/final.v $(FLAT_SOURCE)/sagunto_tsc/layout/final.v \
+  $(FLAT)/parasitics_SS.spef $(FLAT)/parasitics_FF.spef \
+  $(LANE_ABSTRACT)/clock_pins_slow.txt $(LANE_ABSTRACT)/clock_pins_fast.txt
+# the flat and trunk figures of core_clk must agree within this (ps)
+CLOCK_AGREEMENT := 10
 
 .PHONY: flat-timing clock-report flat-sessions
 
@@ -248,14 +252,24 @@ $(FLAT)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	  /internal_power \(\) \{/ {combinational = 0} \
 	  combinational && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {sub(/when : .*/, "")} {print}' $< > $@
 
+# one SPEF of the whole design for each corner, the lanes' nets renamed under
+# their instances and joined with the top's at the lane pins
+$(FLAT)/parasitics_%.spef: scripts/join_spef.py $(FLAT_SOURCE)/sagunto_tsc/parasitics/%.spef \
+  $(FLAT_SOURCE)/tsc_lane/parasitics/%.spef
+	mkdir -p $(FLAT)
+	$(PYTHON) scripts/join_spef.py --top $(word 2,$^) --block $(word 3,$^) --instances $(FLAT_LANES) -o $@.part
+	mv $@.part $@
+
 $(FLAT)/%.log: scripts/flat_timing.tcl $(call FLAT_SEQ_LIBS,SS) $(call FLAT_SEQ_LIBS,FF) $(FLAT_INPUTS) \
   constraints/sagunto_tsc.sdc constraints/sagunto_tsc.flat.sdc constraints/sagunto_tsc.shift.sdc
 	mkdir -p $(FLAT)
 	echo "source scripts/flat_timing.tcl" | \
 	FLAT_LANE=$(FLAT_SOURCE)/tsc_lane FLAT_TOP=$(FLAT_SOURCE)/sagunto_tsc \
+	FLAT_SPEF=$(FLAT)/parasitics_$(if $(filter %_slow,$*),SS,FF).spef \
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	FLAT_SDC=$(if $(filter shift_%,$*),constraints/sagunto_tsc.shift.sdc,constraints/sagunto_tsc.flat.sdc) \
 	FLAT_LIBS="$(call flat-libs,$(if $(filter %_slow,$*),SS,FF))" FLAT_OUT=$(FLAT) \
+	FLAT_CLOCK_PINS=$(LANE_ABSTRACT)/clock_pins_$(word 2,$(subst _, ,$*)).txt \
 	$(FLAT_STA) -no_splash -threads 1 > $@ 2>&1 || true
 
 flat-sessions: $(FLAT_SESSIONS:%=$(FLAT)/%.log)
@@ -268,11 +282,16 @@ flat-timing: flat-sessions
 	done; \
 	exit $$status
 
+# The clock figures of both functional sessions with the clock paths of each
+# level's earliest and latest sinks, then the flat figures against the trunk
+# report's on the same layout.
 clock-report: $(FLAT)/func_slow.log $(FLAT)/func_fast.log
 	status=0; \
 	for corner in slow fast; do \
-	  cat $(FLAT)/clock_$$corner.txt || status=1; \
+	  cat $(FLAT)/clock_$$corner.txt $(FLAT)/clock_paths_$$corner.txt || status=1; \
 	  grep -q "^clock result: PASS" $(FLAT)/clock_$$corner.txt || { echo "$$corner: no pass"; status=1; }; \
+	  $(PYTHON) scripts/clock_agreement.py --flat $(FLAT)/clock_$$corner.txt \
+	    --trunk $(TOP_REPORTS)/trunk_$$corner.txt --tolerance $(CLOCK_AGREEMENT) || status=1; \
 	done; \
 	exit $$status
 

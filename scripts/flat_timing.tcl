@@ -1,13 +1,3 @@
-# Flat timing of the routed top with its four routed lanes, one mode and one
-# corner per session. Every figure is printed before the verdict, and the
-# session exits 1 on a negative slack, a missed clock target or anything it
-# could not read.
-#
-# Environment: FLAT_LANE and FLAT_TOP (folders with layout/final.v and
-# parasitics/CORNER.spef), FLAT_MODE (func or shift), FLAT_CORNER (slow or
-# fast), FLAT_SDC, FLAT_LIBS, FLAT_OUT (folder for the reports). FLAT_LANE_PATHS
-# overrides the lane instances that take the lane's parasitics.
-
 set failures {}
 proc fail {text} {
   lappend ::failures $text
@@ -32,17 +22,13 @@ proc need_file {path} {
 
 set lane_dir [need FLAT_LANE]
 set top_dir [need FLAT_TOP]
+set spef [need_file [need FLAT_SPEF]]
 set mode [need FLAT_MODE]
 set corner [need FLAT_CORNER]
 set sdc [need_file [need FLAT_SDC]]
 set libs [need FLAT_LIBS]
 set out [need FLAT_OUT]
 file mkdir $out
-set lane_paths {u_lane0 u_lane1 u_lane2 u_lane3}
-if {[info exists ::env(FLAT_LANE_PATHS)]} {
-  set lane_paths $::env(FLAT_LANE_PATHS)
-}
-set spef_corner [dict get {slow SS fast FF} $corner]
 
 set summary [open $out/timing_${mode}_${corner}.txt w]
 proc line {args} {
@@ -89,18 +75,37 @@ if {[llength $unlinked] > 0} {
 }
 
 # parasitics
-# Each lane's SPEF is read under its instance. A path that names no instance
-# annotates nothing, which the count below catches.
-foreach lane $lane_paths {
-  if {[llength [get_cells -quiet $lane]] != 1} {
-    fail "parasitics path $lane names no instance"
-  }
-  if {![read_spef -path $lane [need_file $lane_dir/parasitics/$spef_corner.spef]]} {
-    fail "the lane parasitics under $lane were not read"
-  }
+# One SPEF for the whole design, in which every net that crosses a lane pin
+# is one D_NET with the top's and the lane's wire joined at the pin. A
+# warning while it is read means a node or net that the netlist lacks.
+set spef_log $out/read_spef_${mode}_${corner}.txt
+sta::redirect_file_begin $spef_log
+set spef_read [read_spef $spef]
+sta::redirect_file_end
+set text [read [set channel [open $spef_log]]]
+close $channel
+set spef_warnings [regexp -all -line {^Warning} $text]
+if {!$spef_read} {
+  fail "$spef was not read"
 }
-if {![read_spef [need_file $top_dir/parasitics/$spef_corner.spef]]} {
-  fail "the top parasitics were not read"
+if {$spef_warnings > 0} {
+  fail "$spef_warnings warnings while reading $spef (see $spef_log)"
+}
+
+# Every driver must have its whole net annotated. A driver whose net has no
+# load at all (an unused adder output) has no wire to extract, and is
+# counted apart.
+proc has_load {pin} {
+  set iterator [$pin connected_pin_iterator]
+  set found 0
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      set found 1
+    }
+  }
+  $iterator finish
+  return $found
 }
 
 set annotation $out/annotation_${mode}_${corner}.txt
@@ -109,18 +114,46 @@ report_parasitic_annotation -report_unannotated
 sta::redirect_file_end
 set text [read [set channel [open $annotation]]]
 close $channel
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-  fail "the annotation report could not be parsed"
-  set unannotated -1
-  set partial -1
+set unannotated {}
+set partial {}
+set dangling {}
+set section ""
+set counts {}
+foreach text_line [split $text "\n"] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $text_line -> count kind]} {
+    set section $kind
+    dict set counts $kind $count
+  } elseif {[regexp {^\s+(\S+)$} $text_line -> name] && $section ne ""} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0 && [llength [get_ports -quiet $name]] == 1} {
+      set pin [sta::get_port_pin [get_ports $name]]
+    }
+    if {$section eq "unannotated" && [llength $pin] == 1 && ![has_load $pin]} {
+      lappend dangling $name
+    } elseif {$section eq "unannotated"} {
+      lappend unannotated $name
+    } else {
+      lappend partial $name
+    }
+  } elseif {[string trim $text_line] ne ""} {
+    fail "unread line in the annotation report: $text_line"
+  }
 }
-line "unannotated drivers: $unannotated, partially annotated: $partial"
-# The tie cells and the constant nets at the lane pins carry no extracted wire
-# of their own, so a handful is normal.
-set annotation_limit 20
-if {$unannotated > $annotation_limit || $partial > $annotation_limit} {
-  fail "more than $annotation_limit drivers without full parasitics (see $annotation)"
+if {![dict exists $counts unannotated] || ![dict exists $counts "partially unannotated"]
+    || [dict get $counts unannotated] != [llength $unannotated] + [llength $dangling]
+    || [dict get $counts "partially unannotated"] != [llength $partial]} {
+  fail "the annotation report could not be parsed (see $annotation)"
+}
+line "unannotated drivers: [llength $unannotated], partially annotated: [llength $partial],\
+  drivers of nets without a load: [llength $dangling]"
+foreach name [lrange $unannotated 0 9] {
+  line "  unannotated: $name"
+}
+foreach name [lrange $partial 0 9] {
+  line "  partially annotated: $name"
+}
+if {[llength $unannotated] > 0 || [llength $partial] > 0} {
+  fail "[expr {[llength $unannotated] + [llength $partial]}] drivers without full parasitics (see $annotation)"
 }
 
 # constraints
@@ -221,34 +254,201 @@ line "timing result: $verdict"
 close $summary
 
 # clock trees
-# Arrivals are the late ones at every register clock pin, so they include the
-# 5% derate and the source latency at the port. Only the functional mode has
-# these clocks.
+# Skew is the spread of the mean of the early and late arrival at each sink,
+# so the 5% derate counts in neither direction, as in the trunk report.
+# Insertion is the latest late arrival, derate and source latency included.
+# Sinks are the clock pins of the edge-triggered registers and the srams. A
+# register that generates a clock (the divider) belongs to the tree and is
+# left out, with its arrival printed. Only the functional mode has these
+# clocks.
 if {$mode eq "func"} {
   set clock_file [open $out/clock_${corner}.txt w]
+  set path_file [open $out/clock_paths_${corner}.txt w]
   set clock_failures {}
   proc clock_line {text} {
     puts $text
     puts $::clock_file $text
   }
-  proc spread {label pins insertion_limit skew_limit} {
-    set arrivals {}
-    foreach pin $pins {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival eq "" || ![string is double $arrival]} {
-        lappend ::clock_failures "$label: no arrival at [get_full_name $pin]"
-        continue
+
+  proc has_clock {pin name} {
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] eq $name} {
+        return 1
       }
-      lappend arrivals $arrival
     }
-    if {[llength $arrivals] == 0} {
-      lappend ::clock_failures "$label: no register clock pins"
-      clock_line [format "%-24s no register clock pins" $label]
+    return 0
+  }
+
+  proc arrival {pin edge} {
+    set early [get_property $pin arrival_min_$edge]
+    set late [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) > 1e9 || abs($late) > 1e9} {
+      return {}
+    }
+    return [list [expr {($early + $late) / 2.0}] $late]
+  }
+
+  # leaf driver of the net on a pin, across the lane boundary, and the lane
+  # pins that the net passes
+  proc net_driver {pin} {
+    set driver ""
+    set boundary {}
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set other [$iterator next]
+      if {[$other is_hierarchical]} {
+        lappend boundary $other
+      } elseif {[$other is_driver] && ([$other is_leaf] || [$other is_top_level_port])} {
+        set driver $other
+      }
+    }
+    $iterator finish
+    return [list $driver $boundary]
+  }
+
+  proc cell_pins {instance direction} {
+    set pins {}
+    set iterator [$instance pin_iterator]
+    while {[$iterator has_next]} {
+      set pin [$iterator next]
+      if {[get_property $pin direction] eq $direction} {
+        lappend pins $pin
+      }
+    }
+    $iterator finish
+    return $pins
+  }
+
+  # Pins from the clock port to a sink, each with the edge that ends in a
+  # rising edge at the sink. At each cell the input that carries the clock
+  # is followed.
+  proc clock_path {sink clock} {
+    set stages {}
+    set edge rise
+    set pin $sink
+    for {set depth 0} {$depth < 100} {incr depth} {
+      lappend stages [list $pin $edge]
+      lassign [net_driver $pin] driver boundary
+      foreach lane_pin $boundary {
+        lappend stages [list $lane_pin $edge]
+      }
+      if {$driver eq ""} {
+        return {}
+      }
+      lappend stages [list $driver $edge]
+      if {[$driver is_top_level_port]} {
+        return [lreverse $stages]
+      }
+      set instance [$driver instance]
+      if {[string match INV* [get_property $instance ref_name]]} {
+        set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+      }
+      set pin ""
+      foreach input [cell_pins $instance input] {
+        if {[has_clock $input $clock]} {
+          set pin $input
+          break
+        }
+      }
+      if {$pin eq ""} {
+        return {}
+      }
+    }
+    return {}
+  }
+
+  proc print_path {sink clock} {
+    set stages [clock_path $sink $clock]
+    if {[llength $stages] == 0} {
+      lappend ::clock_failures "no clock path found to [get_full_name $sink]"
       return
     }
-    set arrivals [lsort -real $arrivals]
-    set latest [lindex $arrivals end]
-    set skew [expr {$latest - [lindex $arrivals 0]}]
+    lassign [arrival $sink rise] mean late
+    puts $::path_file [format "%s  mean %.1f ps, late %.1f ps" [get_full_name $sink] $mean $late]
+    foreach stage $stages {
+      lassign $stage pin edge
+      set cell [expr {[$pin is_leaf] ? [get_property [$pin instance] ref_name] : \
+        ([$pin is_top_level_port] ? "port" : "lane pin")}]
+      set times [arrival $pin $edge]
+      if {[llength $times] == 0} {
+        set times {- -}
+      } else {
+        set times [lmap time $times {format %.1f $time}]
+      }
+      puts $::path_file [format "  %8s %8s  %-4s  %-24s %s" {*}$times $edge $cell [get_full_name $pin]]
+    }
+    puts $::path_file ""
+  }
+
+  # Registers behind a generated clock's source, through the cells between
+  # them, are part of that clock's tree.
+  proc generators {registers} {
+    set found {}
+    set todo {}
+    foreach clock [all_clocks] {
+      if {[get_property $clock is_generated]} {
+        foreach source [get_property $clock sources] {
+          lappend todo [list $source 0]
+        }
+      }
+    }
+    while {[llength $todo] > 0} {
+      lassign [lindex $todo 0] pin depth
+      set todo [lrange $todo 1 end]
+      set driver $pin
+      if {![$pin is_driver] || [$pin is_top_level_port]} {
+        set driver [lindex [net_driver $pin] 0]
+      }
+      if {$driver eq "" || [$driver is_top_level_port]} {
+        continue
+      }
+      set instance [$driver instance]
+      set name [get_full_name $instance]
+      if {[dict exists $registers $name]} {
+        dict set found $name 1
+      } elseif {$depth < 8} {
+        foreach input [cell_pins $instance input] {
+          lappend todo [list $input [expr {$depth + 1}]]
+        }
+      }
+    }
+    return [dict keys $found]
+  }
+
+  # sinks of a clock by level, each as {mean late pin}
+  proc sinks {clock skipped} {
+    set latches {}
+    foreach pin [all_registers -level_sensitive -clock $clock -clock_pins] {
+      dict set latches [get_full_name $pin] 1
+    }
+    set levels {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set name [get_full_name $pin]
+      if {[dict exists $latches $name] || [dict exists $skipped [get_full_name [$pin instance]]]} {
+        continue
+      }
+      set times [arrival $pin rise]
+      if {[llength $times] == 0} {
+        lappend ::clock_failures "$clock: no arrival at $name"
+        continue
+      }
+      set level top
+      regexp {^(u_lane\d+)/} $name -> level
+      dict lappend levels $level [concat $times [list $pin]]
+    }
+    return $levels
+  }
+
+  proc spread {label entries insertion_limit skew_limit} {
+    if {[llength $entries] == 0} {
+      lappend ::clock_failures "$label: no sinks"
+      clock_line [format "%-28s no sinks" $label]
+      return
+    }
+    set means [lsort -real [lmap entry $entries {lindex $entry 0}]]
+    set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+    set skew [expr {[lindex $means end] - [lindex $means 0]}]
     set verdict ok
     if {$insertion_limit ne "" && $latest > $insertion_limit} {
       lappend ::clock_failures "$label insertion [format %.1f $latest] ps above $insertion_limit ps"
@@ -258,27 +458,130 @@ if {$mode eq "func"} {
       lappend ::clock_failures "$label skew [format %.1f $skew] ps above $skew_limit ps"
       set verdict miss
     }
-    clock_line [format "%-24s %6d pins  insertion %6.1f ps  skew %6.1f ps  %s" \
-      $label [llength $arrivals] $latest $skew $verdict]
+    clock_line [format "%-28s %6d sinks  mean %6.1f to %6.1f ps  skew %6.1f ps  insertion %6.1f ps  %s" \
+      $label [llength $entries] [lindex $means 0] [lindex $means end] $skew $latest $verdict]
   }
 
-  set core_pins [all_registers -edge_triggered -clock core_clk -clock_pins]
-  spread "core_clk flat" $core_pins 600 100
-  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-    set lane_pins {}
-    foreach pin $core_pins {
-      if {[string match $lane/* [get_full_name $pin]]} {
-        lappend lane_pins $pin
+  set registers {}
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set skipped {}
+  foreach name [generators $registers] {
+    dict set skipped $name 1
+  }
+  clock_line "core_clk, $corner corner"
+  foreach name [dict keys $skipped] {
+    foreach pin [get_pins -quiet $name/*] {
+      if {[has_clock $pin core_clk]} {
+        lassign [arrival $pin rise] mean late
+        clock_line [format "  %s generates a clock and is left out of the figures: mean %.1f ps, late %.1f ps" \
+          [get_full_name $pin] $mean $late]
       }
     }
-    spread "core_clk in $lane" $lane_pins "" 80
   }
-  spread "tx_clk" [all_registers -edge_triggered -clock tx_clk -clock_pins] 350 80
+
+  set levels [sinks core_clk $skipped]
+  set all {}
+  dict for {level entries} $levels {
+    set all [concat $all $entries]
+  }
+  spread "core_clk, both levels" $all 600 100
+  if {[dict exists $levels top]} {
+    spread "core_clk in the top" [dict get $levels top] "" 100
+  } else {
+    lappend clock_failures "no core_clk sinks in the top"
+  }
+  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    if {![dict exists $levels $lane]} {
+      lappend clock_failures "no core_clk sinks in $lane"
+      continue
+    }
+    spread "core_clk in $lane" [dict get $levels $lane] "" 80
+  }
+
+  # Behind each lane pin: the arrival at the lane's first clock cell and the
+  # lane's own latency from there to its registers, against the latency from
+  # the pin that the lane's view gives and the trunk aims with. The pin
+  # itself is a node inside one net and has no arrival of its own.
+  set view {}
+  set file [open [need_file [need FLAT_CLOCK_PINS]]]
+  foreach view_line [split [string trim [read $file]] "\n"] {
+    lassign $view_line name mean lowest highest
+    dict set view [lindex [split $name /] end] [list $mean $lowest $highest]
+  }
+  close $file
+  clock_line [format "  %-20s %-34s %7s %5s %6s %26s %6s" "lane pin" "first clock cell" arrival slew sinks \
+    "inside: least  mean latest" view]
+  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    foreach port [cell_pins [get_cells $lane] input] {
+      lassign [net_driver $port] driver
+      if {$driver eq "" || ![has_clock $driver core_clk]} {
+        continue
+      }
+      set port_name [lindex [split [get_full_name $port] /] end]
+      set first ""
+      set iterator [$port connected_pin_iterator]
+      while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[$other is_leaf] && [$other is_load] && [string match $lane/* [get_full_name $other]]} {
+          set first $other
+        }
+      }
+      $iterator finish
+      set inside {}
+      if {$first ne ""} {
+        lassign [arrival $first rise] first_mean
+        foreach entry [dict get $levels $lane] {
+          set path [clock_path [lindex $entry 2] core_clk]
+          if {[lsearch -exact [lmap stage $path {get_full_name [lindex $stage 0]}] [get_full_name $first]] >= 0} {
+            lappend inside [expr {[lindex $entry 0] - $first_mean}]
+          }
+        }
+      }
+      if {[llength $inside] == 0 || ![dict exists $view $port_name]} {
+        lappend clock_failures "no registers or no view latency behind [get_full_name $port]"
+        continue
+      }
+      set inside [lsort -real $inside]
+      clock_line [format "  %-20s %-34s %7.1f %5.1f %6d %12.1f %6.1f %6.1f %6.1f" [get_full_name $port] \
+        [get_full_name $first] $first_mean [get_property $first slew_max_rise] [llength $inside] [lindex $inside 0] \
+        [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}] [lindex $inside end] \
+        [lindex [dict get $view $port_name] 0]]
+    }
+  }
+
+  # ten earliest and ten latest of each level, with their clock paths
+  dict for {level entries} $levels {
+    set sorted [lsort -real -index 0 $entries]
+    set count [llength $sorted]
+    set shown [lrange $sorted 0 9]
+    if {$count > 10} {
+      set shown [concat $shown [lrange $sorted [expr {max(10, $count - 10)}] end]]
+    }
+    puts $path_file "== core_clk in [expr {$level eq "top" ? "the top" : $level}], $corner corner:\
+      ten earliest and ten latest of $count sinks"
+    clock_line "  [expr {$level eq "top" ? "top" : $level}]: earliest and latest sinks (mean, late)"
+    foreach entry $shown {
+      lassign $entry mean late pin
+      clock_line [format "    %7.1f %7.1f  %s" $mean $late [get_full_name $pin]]
+      print_path $pin core_clk
+    }
+  }
+
+  clock_line "tx_clk, $corner corner"
+  set tx {}
+  dict for {level entries} [sinks tx_clk {}] {
+    set tx [concat $tx $entries]
+  }
+  spread "tx_clk" $tx 350 80
+
   foreach text $clock_failures {
     clock_line "FAIL: $text"
   }
   clock_line "clock result: [expr {[llength $clock_failures] ? "FAIL" : "PASS"}]"
   close $clock_file
+  close $path_file
   set failures [concat $failures $clock_failures]
 }
 
