@@ -29,10 +29,11 @@ foreach lef $::env(SYNTH_MACRO_LEFS) {
 # cells kept out
 # DFFHQx4 has no scan twin, so plain flops must map to DFFHQN, which the
 # floorplan swaps for SDFH. Flops stay rvt so that the clock pins see one
-# threshold; logic may take lvt and slvt.
+# threshold. Logic takes rvt and lvt, and slvt is left to the layout's
+# repair, for the paths that still miss there.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
-  DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
+  DFF*_ASAP7_75t_L *_ASAP7_75t_SL
 }
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
