@@ -23,7 +23,12 @@ SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7
 PLACE_HOOKS := $(addprefix flow/scripts/,scan_swap.tcl pin_groups.tcl supply_check.tcl \
   scan_stitch.tcl global_place_stitch.tcl global_place_checks.tcl place_checks.tcl \
   detail_place_checks.tcl placed_report.tcl set_rc.tcl)
-ROUTE_HOOKS := $(addprefix flow/scripts/,post_cts.tcl routed_report.tcl shift_hold.tcl)
+ROUTE_HOOKS := $(addprefix flow/scripts/,post_cts.tcl routed_report.tcl shift_hold.tcl vt_swap.tcl)
+
+# threshold swap on the routed database, saved as 5_4_vt_swap and then
+# copied over 5_route, which the fill and the final report read. The stage
+# writes its database last, after its checks, so the copy fails if it stopped.
+VT_SWAP := run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap
 
 # lane
 LANE := $(BUILD)/tsc_lane
@@ -75,6 +80,9 @@ route-lane: $(LANE_RESULTS)/6_final.gds
 
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/3_place.odb $(ROUTE_HOOKS)
 	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),clean_cts clean_route clean_finish)
+	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),route)
+	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),$(VT_SWAP))
+	cp $(LANE_RESULTS)/5_4_vt_swap.odb $(LANE_RESULTS)/5_route.odb
 	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),finish)
 	grep -v "^ " $(LANE_REPORTS)/routed_timing.txt | head -24
 
@@ -158,6 +166,9 @@ route-top: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(ROUTE_HOOKS) \
   flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl $(LANE_RESULTS)/6_final.gds
 	$(call TOP_LAYOUT,clean_cts clean_route clean_finish)
+	$(call TOP_LAYOUT,route)
+	$(call TOP_LAYOUT,$(VT_SWAP))
+	cp $(TOP_RESULTS)/5_4_vt_swap.odb $(TOP_RESULTS)/5_route.odb
 	$(call TOP_LAYOUT,finish)
 	grep -v "^ " $(TOP_REPORTS)/routed_timing.txt | head -24
 

@@ -9,7 +9,9 @@ KIT := $(FLOW_HOME)/platforms/asap7
 # The srams have a typical view only, so every figure that rests on them is an
 # estimate. Synthesis and placement time the slow corner, and from the clock
 # tree on the fast corner is timed too, for hold. Flops take the first
-# threshold only, so that every clock pin sees one.
+# threshold only, so that every clock pin sees one. Synthesis uses no slvt,
+# and the threshold swap after routing takes back to lvt what repair put on
+# paths that met.
 export LANE_ABSTRACT ?= $(dir $(DESIGN_CONFIG))../../build/flow/tsc_lane/abstract
 LANE_GDS ?= $(dir $(DESIGN_CONFIG))../../build/flow/tsc_lane/results/asap7/tsc_lane/base/6_final.gds
 SRAM_LIBS = $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram7_256x32.lib
@@ -81,3 +83,7 @@ export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 export SKIP_REPORT_METRICS = 1
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/routed_report.tcl
+
+# threshold swap
+export VT_SWAP_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export VT_SWAP_SHIFT_SDC = $(dir $(DESIGN_CONFIG))../../constraints/sagunto_tsc.shift.sdc

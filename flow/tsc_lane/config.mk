@@ -7,7 +7,9 @@ FLOW_SCRIPTS := $(dir $(DESIGN_CONFIG))../scripts
 # libraries
 # Synthesis and placement time the slow corner. From the clock tree on, the
 # fast corner is timed too, for hold. Flops take the first threshold only, so
-# that every clock pin sees one.
+# that every clock pin sees one. Synthesis uses no slvt. Repair may, but it
+# sizes all cells together and so puts slvt on paths that met, which the
+# threshold swap after routing takes back to lvt.
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
@@ -60,3 +62,10 @@ export SHIFT_HOLD_MARGIN = 10
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/shift_hold.tcl
 export SKIP_REPORT_METRICS = 1
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/routed_report.tcl
+
+# threshold swap
+# The lane keeps its repair margin, and the swap may not raise the least
+# period of any clock pin in the lane's timing view.
+export VT_SWAP_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export VT_SWAP_VIEW = 1
+export VT_SWAP_SHIFT_SDC = $(SHIFT_SDC)
