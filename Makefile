@@ -51,7 +51,7 @@ TOP_LAYOUT = $(call run-layout,flow/sagunto_tsc/config.mk,sagunto_tsc,$(TOP),$(1
 .PHONY: synth-lane place-lane route-lane abstract-lane equivalence-lane picture-lane early-lane
 .PHONY: scan-shift-lane
 .PHONY: synth-top place-top route-top picture-top early-top scan-shift-top trunk-report bump-sources
-.PHONY: check-floorplan check-floorplan-lane check-floorplan-top cells clean-flow signoff
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-top cells slvt-check clean-flow signoff
 
 # lane synthesis
 synth-lane: $(LANE_SYNTH)/tsc_lane.v
@@ -289,19 +289,25 @@ early-top: $(TOP_SYNTH)/sagunto_tsc.v
 	signoff run signoff/sagunto_tsc.toml --early $(TOP_SYNTH)/sagunto_tsc.v
 
 # whole sign-off: both levels from the RTL to GDS, the sign-off command on
-# the lane, then the top, and the project's own checks of scan, trunk and
-# bumps. Each check runs even when one before it fails; the target fails if
-# any did.
+# the lane, then the top, and the project's own checks of scan, trunk, bumps,
+# flat timing, reset, floorplan and thresholds. Each check runs even when one
+# before it fails; the target fails if any did. SIGNOFF_FLAGS=--record writes
+# the runs' figures into runs/signoff.csv.
 SIGNOFF_CORES ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS := scan-shift-lane scan-shift-top trunk-report bump-sources flat-timing clock-report \
+  reset-check check-floorplan slvt-check
 
 signoff:
+	date -u +"sign-off started %F %T UTC"
 	$(MAKE) route-lane abstract-lane route-top
 	status=0; \
-	signoff run signoff/tsc_lane.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/sagunto_tsc.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in scan-shift-lane scan-shift-top trunk-report bump-sources flat-timing clock-report reset-check; do \
-	  $(MAKE) $$check || status=1; \
+	signoff run signoff/tsc_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/sagunto_tsc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check || { echo "project check $$check: FAIL"; status=1; }; \
 	done; \
+	date -u +"sign-off ended %F %T UTC"; \
 	exit $$status
 
 # floorplan and scan targets
@@ -316,6 +322,20 @@ check-floorplan-top: $(TOP_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level sagunto_tsc --config flow/sagunto_tsc/config.mk \
 	  --floorplan $(TOP_RESULTS)/2_floorplan.def --placed $(TOP_RESULTS)/3_place.def \
 	  --lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef --chains 4 --self-test
+
+# slvt share of each level's routed netlist, then a written case above the
+# limit, which must fail
+SLVT_LIMIT := 32
+
+slvt-check: $(TOP_RESULTS)/6_final.gds
+	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) --max-slvt $(SLVT_LIMIT) -- $(LANE_RESULTS)/6_final.v | tail -2
+	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef \
+	  --max-slvt $(SLVT_LIMIT) -- $(TOP_RESULTS)/6_final.v | tail -2
+	if $(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) --max-slvt $(SLVT_LIMIT) -- tests/cases/slvt_heavy.v \
+	  > $(BUILD)/slvt_heavy.log 2>&1; then \
+	  echo "slvt check: passed a netlist with 67% slvt"; exit 1; \
+	fi
+	echo "slvt check: the written case above the limit fails as it must"
 
 # cells by level and unit
 cells:

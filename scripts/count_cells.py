@@ -78,6 +78,7 @@ def threshold_of(master):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files that give the cell sizes")
+    parser.add_argument("--max-slvt", type=float, help="fail above this SLVT share of standard cells, in percent")
     parser.add_argument("design", help="flat Verilog netlist or DEF")
     args = parser.parse_args()
 
@@ -114,6 +115,14 @@ def main():
     shares = ", ".join(f"{name} {100.0 * thresholds[name] / standard:.1f}%"
                        for name in ("rvt", "lvt", "slvt") if standard)
     print(f"flops {flops}; standard cells {standard}: {shares}")
+    if args.max_slvt is not None:
+        if standard == 0:
+            sys.exit(f"{args.design}: no standard cells to count")
+        share = 100.0 * thresholds["slvt"] / standard
+        verdict = "PASS" if share <= args.max_slvt else "FAIL"
+        print(f"slvt share {share:.1f}% (at most {args.max_slvt:g}%): {verdict}")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":
