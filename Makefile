@@ -30,6 +30,22 @@ ROUTE_HOOKS := $(addprefix flow/scripts/,post_cts.tcl routed_report.tcl shift_ho
 # writes its database last, after its checks, so the copy fails if it stopped.
 VT_SWAP := run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap
 
+# content stamps
+# The stages below depend on a checksum of their source files rather than on
+# the files' dates, so a fresh checkout or a touched file redoes nothing. A
+# stamp is rewritten only when a checksum changes.
+STAMPS := $(BUILD)/stamps
+
+define stamp-rule
+$(STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # lane
 LANE := $(BUILD)/tsc_lane
 LANE_SDC ?= constraints/tsc_lane.sdc
@@ -56,13 +72,14 @@ TOP_LAYOUT = $(call run-layout,flow/sagunto_tsc/config.mk,sagunto_tsc,$(TOP),$(1
 # lane synthesis
 synth-lane: $(LANE_SYNTH)/tsc_lane.v
 
-$(LANE_SYNTH)/tsc_lane.v: $(RTL) $(LANE_SDC) tools/synth.tcl
+$(eval $(call stamp-rule,lane-synth,$(RTL) $(wildcard constraints/tsc_lane*) tools/synth.tcl))
+$(LANE_SYNTH)/tsc_lane.v: $(STAMPS)/lane-synth.sha256
 	$(call run-synthesis,tsc_lane,$(LANE_SYNTH),$(RTL),$(LANE_SDC),,,)
 
 # lane floorplan and placement
 # A new netlist or new constraints start the flow again from its first stage.
 # RESTART=floorplan or RESTART=place starts it from that stage.
-$(LANE_RESULTS)/1_synth.odb: $(LANE_SYNTH)/tsc_lane.v $(LANE_SDC)
+$(LANE_RESULTS)/1_synth.odb: $(LANE_SYNTH)/tsc_lane.v $(STAMPS)/lane-synth.sha256
 	mkdir -p $(LANE_RESULTS)
 	cp -p $(LANE_SYNTH)/tsc_lane.v $(LANE_RESULTS)/1_2_yosys.v
 	cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
@@ -78,7 +95,8 @@ place-lane: $(LANE_RESULTS)/1_synth.odb
 # lane clock trees, routing, fill and GDS
 route-lane: $(LANE_RESULTS)/6_final.gds
 
-$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/3_place.odb $(ROUTE_HOOKS)
+$(eval $(call stamp-rule,lane-route,$(ROUTE_HOOKS)))
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/3_place.odb $(STAMPS)/lane-route.sha256
 	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),clean_cts clean_route clean_finish)
 	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),route)
 	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),$(VT_SWAP))
@@ -90,15 +108,17 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/3_place.odb $(ROUTE_HOOKS)
 # corner, each written by a separate run, so that no corner sees another
 abstract-lane: $(LANE_ABSTRACT)/tsc_lane.lef
 
-$(LANE_ABSTRACT)/tsc_lane.lef: $(LANE_RESULTS)/6_final.gds flow/scripts/write_abstract.tcl
+$(eval $(call stamp-rule,lane-abstract,flow/scripts/write_abstract.tcl $(wildcard constraints/tsc_lane*)))
+$(LANE_ABSTRACT)/tsc_lane.lef: $(LANE_RESULTS)/6_final.gds $(STAMPS)/lane-abstract.sha256
 	mkdir -p $(LANE_ABSTRACT)
 	$(call run-layout-script,flow/scripts/write_abstract.tcl,$(LANE_ABSTRACT)/slow.log,RESULTS_DIR=$(LANE_RESULTS) ABSTRACT_DIR=$(LANE_ABSTRACT) VIEW=slow LIB_FILES="$(SLOW_LIBS)")
 	$(call run-layout-script,flow/scripts/write_abstract.tcl,$(LANE_ABSTRACT)/typical.log,RESULTS_DIR=$(LANE_RESULTS) ABSTRACT_DIR=$(LANE_ABSTRACT) VIEW=typical LIB_FILES="$(call corner-libs,TT)")
 	$(call run-layout-script,flow/scripts/write_abstract.tcl,$(LANE_ABSTRACT)/fast.log,RESULTS_DIR=$(LANE_RESULTS) ABSTRACT_DIR=$(LANE_ABSTRACT) VIEW=fast LIB_FILES="$(call corner-libs,FF)")
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/tsc_lane.gds
 
-$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_synth.odb flow/tsc_lane/config.mk $(PLACE_HOOKS) \
-  flow/scripts/lane_pins.tcl flow/scripts/lane_grid.tcl
+$(eval $(call stamp-rule,lane-place,flow/tsc_lane/config.mk $(PLACE_HOOKS) \
+  flow/scripts/lane_pins.tcl flow/scripts/lane_grid.tcl))
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_synth.odb $(STAMPS)/lane-place.sha256
 	$(MAKE) place-lane RESTART=floorplan
 
 # the placed lane against its rtl
@@ -139,10 +159,11 @@ early-lane: $(LANE_RESULTS)/3_place.odb
 # and the srams as macros
 synth-top: $(TOP_SYNTH)/sagunto_tsc.v
 
-$(TOP_SYNTH)/sagunto_tsc.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(LANE_ABSTRACT)/tsc_lane.lef
+$(eval $(call stamp-rule,top-synth,$(RTL) $(wildcard constraints/sagunto_tsc*) tools/synth.tcl))
+$(TOP_SYNTH)/sagunto_tsc.v: $(STAMPS)/top-synth.sha256 $(LANE_ABSTRACT)/tsc_lane.lef
 	$(call run-synthesis,sagunto_tsc,$(TOP_SYNTH),$(RTL),$(TOP_SDC),tsc_lane,$(SRAM_LIBS) $(LANE_ABSTRACT)/tsc_lane_slow.lib,$(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef)
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH)/sagunto_tsc.v $(TOP_SDC) $(LANE_ABSTRACT)/tsc_lane.lef
+$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH)/sagunto_tsc.v $(STAMPS)/top-synth.sha256 $(LANE_ABSTRACT)/tsc_lane.lef
 	mkdir -p $(TOP_RESULTS)
 	cp -p $(TOP_SYNTH)/sagunto_tsc.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -155,17 +176,18 @@ place-top: $(TOP_RESULTS)/1_synth.odb
 	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef -- $(TOP_RESULTS)/3_place.def | tee $(TOP_REPORTS)/placed_cells.txt
 	grep -v "^ " $(TOP_REPORTS)/placed_timing.txt | head -12
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_synth.odb flow/sagunto_tsc/config.mk $(PLACE_HOOKS) \
+$(eval $(call stamp-rule,top-place,flow/sagunto_tsc/config.mk $(PLACE_HOOKS) \
   $(addprefix flow/scripts/,top_pre_floorplan.tcl top_pins.tcl top_plan.tcl top_macros.tcl \
-  top_channels.tcl top_grid.tcl top_regions.tcl)
+  top_channels.tcl top_grid.tcl top_regions.tcl)))
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_synth.odb $(STAMPS)/top-place.sha256
 	$(MAKE) place-top RESTART=floorplan
 
 # top clock trees, routing, fill and GDS
 route-top: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(ROUTE_HOOKS) \
-  flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/top_input_hold.tcl \
-  $(LANE_RESULTS)/6_final.gds
+$(eval $(call stamp-rule,top-route,$(ROUTE_HOOKS) flow/scripts/top_pre_cts.tcl \
+  flow/scripts/top_post_cts.tcl flow/scripts/top_input_hold.tcl))
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-route.sha256 $(LANE_RESULTS)/6_final.gds
 	$(call TOP_LAYOUT,clean_cts clean_route clean_finish)
 	$(call TOP_LAYOUT,route)
 	$(call TOP_LAYOUT,$(VT_SWAP))
