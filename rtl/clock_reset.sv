@@ -214,58 +214,62 @@ module clock_reset (
   );
 
   // converter clocks
+  // in test mode the adc muxes pass the core clock, so each lane's adc pins take
+  // the scan clock from that lane's core branch. straight from the scan pin the
+  // adc registers were clocked up to 330 ps ahead of the core registers, and
+  // shift missed hold from each fifo's storage into its read side.
   clock_mux u_mux_adc0 (
     .clk_func   (adc_clk[0]),
-    .clk_test   (scan_clk),
+    .clk_test   (core_clock),
     .select_test(test_mode),
     .clk_out    (adc_clock[0])
   );
 
   clock_mux u_mux_adc1 (
     .clk_func   (adc_clk[1]),
-    .clk_test   (scan_clk),
+    .clk_test   (core_clock),
     .select_test(test_mode),
     .clk_out    (adc_clock[1])
   );
 
   clock_mux u_mux_adc2 (
     .clk_func   (adc_clk[2]),
-    .clk_test   (scan_clk),
+    .clk_test   (core_clock),
     .select_test(test_mode),
     .clk_out    (adc_clock[2])
   );
 
   clock_mux u_mux_adc3 (
     .clk_func   (adc_clk[3]),
-    .clk_test   (scan_clk),
+    .clk_test   (core_clock),
     .select_test(test_mode),
     .clk_out    (adc_clock[3])
   );
 
   clock_mux u_mux_adc4 (
     .clk_func   (adc_clk[4]),
-    .clk_test   (scan_clk),
+    .clk_test   (core_clock),
     .select_test(test_mode),
     .clk_out    (adc_clock[4])
   );
 
   clock_mux u_mux_adc5 (
     .clk_func   (adc_clk[5]),
-    .clk_test   (scan_clk),
+    .clk_test   (core_clock),
     .select_test(test_mode),
     .clk_out    (adc_clock[5])
   );
 
   clock_mux u_mux_adc6 (
     .clk_func   (adc_clk[6]),
-    .clk_test   (scan_clk),
+    .clk_test   (core_clock),
     .select_test(test_mode),
     .clk_out    (adc_clock[6])
   );
 
   clock_mux u_mux_adc7 (
     .clk_func   (adc_clk[7]),
-    .clk_test   (scan_clk),
+    .clk_test   (core_clock),
     .select_test(test_mode),
     .clk_out    (adc_clock[7])
   );
