@@ -6,7 +6,9 @@ requirements before design work. Each finding below is a fault shown by a
 concrete case, and the fix is part of the Sagunto-TSC specification. Rows R1
 to R16 are the findings of that review. Rows R17 to R22 are cases found in the
 architecture while the specification was written, and their fixes are rules
-of the specification. No target was relaxed for any finding.
+of the specification. Row R23 is a change made after the flat timing of the
+routed design, reviewed in the same form. No target was relaxed for any
+finding.
 
 A serious finding breaks a target or the function. A minor one costs area or
 margin, or breaks a corner of the function that software could avoid. The
@@ -215,12 +217,12 @@ Test plan, and their results stand in the run records.
        not see it.
      - serious
      - Each crossing between clock pins of a lane on a chain has a lock-up
-       latch (built with the scan stitching). Still open: the lane's
-       constraints give no arrival window for each clock pin by mode, and
-       flat timing in ``shift`` misses hold by 130 ps on the lanes'
-       converter-to-core paths (listed as pending).
+       latch (built with the scan stitching). In test mode the adc pins take
+       the scan clock from the lane's own core branch, and the lane's
+       constraints give every clock pin its arrival window by mode and
+       corner (R23).
      - scan shift simulation, flat timing in ``shift``, sign-off timing of
-       the lane in ``shift``
+       the lane in ``shift``, trunk report
    * - R22
      - Raw samples leave the FIFO 12 cycles before the corrected samples of
        the same frame leave stage 3. Packing them in the same cycle stores
@@ -233,3 +235,20 @@ Test plan, and their results stand in the run records.
        the lane's cell budget.
      - ``+test=capture`` (raw and corrected of one frame in each entry),
        ``+test=estimator`` (raw source)
+   * - R23
+     - The adc muxes of the south strip take their test input from the core
+       clock, through a branch for each lane that follows the lane's
+       ``core_clk`` branch from the hub, and each lane is closed against an
+       arrival window for every clock pin. The branch also runs in
+       functional operation, where its mux holds it off. A lane closed
+       against windows that the routed top leaves would hide a hold race
+       between its pins.
+     - serious
+     - The windows stand in one constraints file that the lane's
+       constraints and the trunk report both read. The trunk report fails
+       when a lane pin's arrival leaves its window at either corner in
+       either mode, or when a clock gate's enable has negative setup or
+       hold slack. The functional load is four short branches ending at the
+       muxes' test inputs.
+     - trunk report, sign-off timing of the lane in both modes, flat timing
+       in ``shift``, scan shift simulation

@@ -324,6 +324,29 @@ port                 dir    width   description
 ``scan_en``          in     1       scan shift enable
 ===================  =====  ======  ===========================================
 
+Lane clock pins
+^^^^^^^^^^^^^^^
+
+Each clock pin of a lane is fed by the top as below. In test mode
+(``test_mode`` = 1, in shift and in capture) every pin carries ``scan_clk``
+from the core root, and the adc pins take it through their muxes from a
+branch that follows the lane's own core branch. The arrival window of each
+pin, by mode and corner, is given in the Sagunto-TSC specification, section
+Lane clock pins, and the lane is closed against it.
+
+==============  ==================================  ================================
+pin             functional mode                     test mode
+==============  ==================================  ================================
+``core_clk``    ungated core clock from the hub     ``scan_clk``, ungated
+``rx_clk``      core clock behind the root gate     ``scan_clk`` behind the root gate,
+                                                    open while ``scan_en`` is 1
+``shadow_clk``  core clock behind the lane's        ``scan_clk`` behind the same gate,
+                shadow gate                         open while ``scan_en`` is 1
+``adc0_clk``    ``adcN_clk`` of the lane's channel  the lane's core clock through the
+``adc1_clk``    through its mux in the south strip  same mux, from a branch that
+                                                    follows the lane's ``core_clk``
+==============  ==================================  ================================
+
 Lane timing at the core clock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -448,7 +448,10 @@ clock          period    source                          tree
 =============  ========  ==============================  ==========================
 
 In ``shift`` each root selects ``scan_clk`` through its own mux, ``cfg_clk``
-included, so the configuration flops shift at the full scan rate. ``cfg_clk``
+included, so the configuration flops shift at the full scan rate. The adc
+muxes take the core clock on their test input instead, so in test mode every
+clock pin of a lane carries ``scan_clk`` from the core root (see Lane clock
+pins). ``cfg_clk``
 leaves the block on the east edge as ``cfg_clk_out`` and the AXI master runs
 on it. The AXI budgets are taken against ``cfg_clk_out`` at the port, and the
 paths between ``cfg_clk`` and ``core_clk`` are timed in both directions. The
@@ -509,9 +512,51 @@ Each lane receives three core clock pins at the middle of its north edge:
 ``core_clk`` (ungated), ``rx_clk`` (behind the root gate) and ``shadow_clk``
 (behind its shadow gate). The read side, the active sets and the control run
 on ``core_clk``. The stages with their port registers and the raw delay run on
-``rx_clk``, and the shadow sets on ``shadow_clk``. The lane's constraints give
-an arrival window for each clock pin in each mode, taken from the trunk plan,
-so that a lane closed alone meets its timing in the top.
+``rx_clk``, and the shadow sets on ``shadow_clk``. The two adc pins at its
+south edge come from the adc muxes in the south strip.
+
+In test mode (``test_mode`` = 1, in shift and in capture) every pin of a lane
+carries ``scan_clk`` from the core root. The adc muxes take the core clock on
+their test input, through a branch of their own for each lane that starts at
+the hub beside the lanes' ``core_clk`` branch, passes beside the leaf that
+drives the lane's ``core_clk`` pin and ends in a buffer between the lane's two
+muxes. That branch is delayed with the trunks, so that the lane's adc
+registers are clocked with its core registers. Fed from the ``scan_clk`` pin
+along the south strip, the adc registers were clocked 130 to 330 ps (slow
+corner) ahead of the core registers, and hold from each FIFO's storage into
+its read side failed in shift.
+
+A lane is closed alone, so its constraints give each clock pin the window of
+its arrival in the routed top, by mode and corner, as source latency (early
+at the least and late at the latest arrival). Each clock takes the window of
+its first pin, from which the port budgets count before the tree is built.
+The arrival is the rising edge's, midway between its early and late figure.
+The nominal arrival is the middle of the arrivals at the four lanes, and the
+tolerance covers their spread with 5 ps to spare, rounded up to 5 ps, and is
+at least 10 ps. The top brings a lane's three core pins to one arrival,
+counted with the mean latency over all of the lane's core registers, so the
+windows do not follow the differences between the lane's own trees. The
+top's derates act alike on a lane's pins and on the registers that its ports
+talk to, so they stay with the top's and the flat timing and are not part of
+the window.
+
+Sign-off takes the windows of its corner. The layout flow times both corners
+under one set of constraints and takes the slow corner's windows, where setup
+binds. The trunk report fails when the arrival at any lane's pin leaves its
+window, at either corner and in either mode.
+
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+pin             func, SS    func, TT    func, FF    shift, SS   shift, TT   shift, FF
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+``core_clk``    350 ± 10    252 ± 10    196 ± 10    362 ± 10    259 ± 10    201 ± 10
+``rx_clk``      350 ± 10    246 ± 10    188 ± 10    362 ± 10    253 ± 10    193 ± 10
+``shadow_clk``  350 ± 30    242 ± 20    181 ± 15    362 ± 30    249 ± 20    185 ± 15
+``adc0_clk``    62 ± 10     42 ± 10     32 ± 10     414 ± 20    291 ± 10    223 ± 10
+``adc1_clk``    59 ± 10     40 ± 10     30 ± 10     410 ± 20    289 ± 10    221 ± 10
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+
+Arrivals are in ps, from the routed top that first carried the adc branches
+(run record Lane clock-pin arrival, layout *branches*).
 
 Transmit clock
 ^^^^^^^^^^^^^^

@@ -61,3 +61,17 @@ proc clock_net_spread {net corner {inside {}}} {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   return [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $times]]
 }
+
+# Early and late rising-edge arrival of each clock at a pin, as a dict of
+# clock names, at one corner (or the only one, where the corner is empty).
+proc clock_pin_windows {pin corner} {
+  set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+  with_output_to_variable text [list report_arrival {*}$scene -digits 3 $pin]
+  set windows {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+      dict set windows $clock [list $early $late]
+    }
+  }
+  return $windows
+}

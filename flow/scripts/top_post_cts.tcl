@@ -64,6 +64,95 @@ foreach pair $pairs {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# adc scan branches
+# Each lane's two adc mux test inputs are fed by a branch that starts at the
+# hub beside the buffer of the lanes' core_clk branch, runs to a repeater
+# beside the leaf that drives the lane's core_clk pin, and ends in a buffer
+# in the south strip between the two muxes. Taken from the leaf itself, the
+# branch reached the adc registers some 80 ps after the aim below, which no
+# delay can take back. The branch is then brought to the regions' arrival
+# below, counted at the lane's adc pins, so that in test mode the lane's adc
+# registers are clocked with its core registers.
+set block [ord::get_db_block]
+set hub_net [[[$block findInst clock_hub] findITerm Y] getNet]
+set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set scan_pins {}
+set lane_count 0
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "tsc_lane"} {
+    continue
+  }
+  set name [$lane getName]
+  set leaf ""
+  foreach iterm [[[$lane findITerm core_clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq ""} {
+    utl::error FLW 993 "no driver on the core_clk pin of $name"
+  }
+  set muxes {}
+  foreach pin {adc0_clk adc1_clk} {
+    set net [[$lane findITerm $pin] getNet]
+    set mux ""
+    while {$mux eq "" && $net != "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      } elseif {[string match u_clock_reset.u_mux_adc*.u_cell [$driver getName]]} {
+        set mux $driver
+      } elseif {[regexp {BUF|INV} [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    if {$mux eq "" || [[$mux findITerm B1] getNet] != "NULL"} {
+      utl::error FLW 994 "no free adc mux test input behind $name/$pin"
+    }
+    lappend muxes $mux
+  }
+
+  set input $hub_net
+  foreach {stage place} [list clock_scan_tap_$lane_count [[$block findInst clock_lane_core] getLocation] \
+                           clock_scan_repeater_$lane_count [$leaf getLocation]] {
+    set buffer [odb::dbInst_create $block $strong $stage]
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${stage}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set input $output
+  }
+
+  lassign [[lindex $muxes 0] getLocation] x0 y0
+  lassign [[lindex $muxes 1] getLocation] x1 y1
+  set split [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] clock_scan_$lane_count]
+  $split setLocation [expr {($x0 + $x1) / 2}] [expr {min($y0, $y1)}]
+  $split setPlacementStatus PLACED
+  set split_net [odb::dbNet_create $block clock_scan_${lane_count}_out]
+  $split_net setSigType CLOCK
+  [$split findITerm A] connect $input
+  [$split findITerm Y] connect $split_net
+  foreach mux $muxes {
+    [$mux findITerm B1] connect $split_net
+  }
+  dict set scan_pins ${name}_scan [list $name/adc0_clk $name/adc1_clk]
+  utl::info FLW 995 "$name adc scan branch from the hub, beside [$leaf getName], through clock_scan_$lane_count"
+  incr lane_count
+}
+if {$lane_count != 4} {
+  utl::error FLW 996 "$lane_count lanes, expected 4"
+}
+global_connect
+
 # regions to one arrival
 # Each gate's tree, the ungated tree and the lanes' core_clk pins have trees
 # of their own, so their registers see the edge at different times. A lane
@@ -74,13 +163,28 @@ foreach pair $pairs {
 # half a buffer is delayed by buffers right after its gate, each round by
 # what the last buffers were seen to add. The aim stays put, so that no
 # region chases another one's overshoot.
+# A lane's three core pins count with one latency, the mean over all of the
+# lane's core registers, so that the pins are brought to one arrival. That
+# arrival does not follow the differences between the lane's own trees, which
+# change from one lane run to the next, so the lane's constraints can hold it
+# in a window. The adc pins count with their own latency.
 source [file dirname [info script]]/clock_arrival.tcl
 set inside {}
+set core_total 0.0
+set core_count 0
 set file [open $::env(LANE_ABSTRACT)/clock_pins_slow.txt]
 foreach line [split [string trim [read $file]] "\n"] {
-  dict set inside [lindex $line 0] [lindex $line 1]
+  lassign $line pin mean lowest highest count
+  dict set inside $pin $mean
+  if {$pin in {tsc_lane/core_clk tsc_lane/rx_clk tsc_lane/shadow_clk}} {
+    set core_total [expr {$core_total + $mean * $count}]
+    incr core_count $count
+  }
 }
 close $file
+foreach pin {tsc_lane/core_clk tsc_lane/rx_clk tsc_lane/shadow_clk} {
+  dict set inside $pin [expr {$core_total / $core_count}]
+}
 set regions [dict create \
   root_registers {clock_root_registers Y} \
   ungated {u_clock_reset.u_buffer_ungated.u_cell Y} \
@@ -91,20 +195,45 @@ set regions [dict create \
 foreach lane {0 1 2 3} {
   dict set regions shadow$lane [list u_clock_reset.u_gate_shadow$lane.u_cell GCLK]
 }
+set index 0
+foreach name [dict keys $scan_pins] {
+  dict set regions $name [list clock_scan_$index Y]
+  incr index
+}
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set delays 0
 set steps {}
 set previous {}
+# The scan branches are timed through the muxes' test inputs, which the
+# functional constraints hold off, so test_mode is left free until the
+# branches are set. Their registers follow the aim and never set it.
+unset_case_analysis [get_ports test_mode]
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set means {}
   dict for {name driver} $regions {
+    if {[dict exists $scan_pins $name]} {
+      set times {}
+      foreach pin [dict get $scan_pins $name] {
+        set windows [clock_pin_windows $pin slow]
+        if {![dict exists $windows core_clk]} {
+          utl::error FLW 997 "no core clock at $pin through its adc mux"
+        }
+        lassign [dict get $windows core_clk] early late
+        set port tsc_lane/[lindex [split $pin /] end]
+        lappend times [expr {($early + $late) / 2.0 + [dict get $inside $port]}]
+      }
+      dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      continue
+    }
     lassign $driver inst_name pin_name
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
     dict set means $name [lindex [clock_net_spread $net slow $inside] 1]
   }
   if {$round == 0} {
-    set aim [tcl::mathfunc::max {*}[dict values $means]]
+    set aim [tcl::mathfunc::max {*}[dict values [dict filter $means script {name mean} {
+      expr {![dict exists $scan_pins $name]}
+    }]]]
   }
   utl::info FLW 987 "round $round, aim [format %.0f $aim], mean arrivals: [dict map {name mean} $means {format %.0f $mean}]"
   set added 0
@@ -145,7 +274,8 @@ for {set round 0} {$round < 6} {incr round} {
     break
   }
 }
-utl::info FLW 988 "$delays delay buffers after the gates"
+utl::info FLW 988 "$delays delay buffers after the gates and the adc scan branches"
+set_case_analysis 0 [get_ports test_mode]
 
 # divided clock in shift
 # In shift the cfg mux takes the scan clock straight from its pin, past the

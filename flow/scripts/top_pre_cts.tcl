@@ -122,6 +122,22 @@ if {[llength $lane_pins] != 4} {
   utl::error FLW 989 "[llength $lane_pins] lane core_clk pins on the ungated net, expected 4"
 }
 set lane_core [trunk_buffer BUFx4_ASAP7_75t_R clock_lane_core $hub_x $hub_y $hub $lane_pins]
+
+# adc scan inputs off the tree
+# In test mode the adc muxes pass the core clock, and their test inputs hang
+# on the ungated net. They are taken off while the trees are built, and each
+# lane's pair gets a branch of its own once the trees stand.
+set scan_inputs 0
+foreach iterm [$ungated getITerms] {
+  if {[string match u_clock_reset.u_mux_adc*.u_cell [[$iterm getInst] getName]] \
+        && [[$iterm getMTerm] getName] eq "B1"} {
+    $iterm disconnect
+    incr scan_inputs
+  }
+}
+if {$scan_inputs != 8} {
+  utl::error FLW 978 "$scan_inputs adc mux test inputs on the ungated net, expected 8"
+}
 global_connect
 
 # trees

@@ -30,6 +30,25 @@ proc judge {text value limit} {
   lappend lines [format "%-44s %8.1f ps  limit %5.0f  %s" $text $value $limit $verdict]
 }
 
+proc judge_least {text value least} {
+  upvar lines lines misses misses
+  set verdict [expr {$value >= $least ? "met" : "MISSED"}]
+  if {$verdict ne "met"} {
+    incr misses
+  }
+  lappend lines [format "  %-42s %8.1f ps  least %5.0f  %s" $text $value $least $verdict]
+}
+
+proc judge_window {text early late least latest} {
+  upvar lines lines misses misses
+  set arrival [expr {($early + $late) / 2.0}]
+  set verdict [expr {$arrival >= $least && $arrival <= $latest ? "met" : "MISSED"}]
+  if {$verdict ne "met"} {
+    incr misses
+  }
+  lappend lines [format "  %-20s %7.1f %7.1f %7.1f ps  window %4.0f %4.0f  %s" $text $early $late $arrival $least $latest $verdict]
+}
+
 # latency inside a lane, from each clock pin to its registers
 set inside {}
 set spread_inside {}
@@ -124,6 +143,69 @@ judge "tx_clk skew" [expr {$high - $low}] 80
 # divided clock
 lassign [clock_net_spread [net_of u_clock_reset.u_mux_cfg.u_cell Y] ""] low mean high count
 lappend lines [format "cfg_clk registers, $view corner %8.1f %8.1f %8.1f ps  (%d sinks)" $low $mean $high $count]
+
+# clock gate enables
+# Each gate's enable is judged for setup and hold against the gate's clock,
+# and a gate that lacks either check stops the report.
+lappend lines "clock gate enables, $view corner: setup and hold slack"
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [get_pins [$inst getName]/ENA]
+  foreach {check property} {setup slack_max hold slack_min} {
+    set slack [get_property $enable $property]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      utl::error FLW 963 "no $check check on [$inst getName]/ENA"
+    }
+    judge_least "[$inst getName] $check" $slack 0
+  }
+  incr gates
+}
+if {$gates < 7} {
+  utl::error FLW 964 "$gates clock gates, expected the seven regional gates at least"
+}
+
+# lane clock pins against their windows
+# Functional mode first, then shift with test_mode = 1. In shift only clock
+# arrivals are read, so its port budgets may stay on the ideal edge.
+source [file dirname [info script]]/../../constraints/tsc_lane.arrival.tcl
+set lanes [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "tsc_lane" ? [$inst getName] : [continue]}
+}]
+if {[llength $lanes] != 4} {
+  utl::error FLW 965 "[llength $lanes] lanes, expected 4"
+}
+foreach mode {func shift} {
+  if {$mode eq "shift"} {
+    foreach port {scan_clk test_mode scan_en} {
+      unset_case_analysis [get_ports $port]
+    }
+    set ::clock_tree_built 0
+    read_sdc [file dirname [info script]]/../../constraints/sagunto_tsc.shift.sdc
+    set_propagated_clock [all_clocks]
+  }
+  lappend lines "lane clock pins, $mode, $view corner: early, late and midway arrival, window"
+  foreach lane [lsort $lanes] {
+    foreach pin {core_clk rx_clk shadow_clk adc0_clk adc1_clk} {
+      set windows [clock_pin_windows $lane/$pin ""]
+      set clocks [dict keys $windows]
+      if {$mode eq "shift"} {
+        set expected [expr {$clocks eq "scan_clk"}]
+      } elseif {[string match adc* $pin]} {
+        set expected [expr {[llength $clocks] == 1 && [string match adc*_clk $clocks]}]
+      } else {
+        set expected [expr {$clocks eq "core_clk"}]
+      }
+      if {!$expected} {
+        utl::error FLW 962 "$lane/$pin takes [expr {$clocks eq {} ? {no clock} : $clocks}] in $mode"
+      }
+      lassign [dict get $windows $clocks] early late
+      judge_window "$lane/$pin" $early $late {*}[lane_clock_window $mode $view $pin]
+    }
+  }
+}
 
 set file [open $::env(REPORT) w]
 puts $file [join $lines "\n"]
