@@ -9,29 +9,6 @@ create_clock -name core_clk -period 1000 [get_ports {core_clk rx_clk shadow_clk}
 create_clock -name adc0_clk -period 1000 [get_ports adc0_clk]
 create_clock -name adc1_clk -period 1000 [get_ports adc1_clk]
 
-# clock pin arrivals
-# each pin takes its window in the top as source latency, and each clock that
-# of its first pin, from which the port budgets count before the tree. the flow
-# times both corners under one set of constraints and takes the slow corner's
-# windows, where setup binds. it reads a copy of this file from its results
-# folder, so the windows are also looked for from the project's root.
-set windows [file join [file dirname [info script]] tsc_lane.arrival.tcl]
-if {![file exists $windows]} {
-  set windows constraints/tsc_lane.arrival.tcl
-}
-source $windows
-set corner [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
-foreach {clock pins} {core_clk {core_clk rx_clk shadow_clk} adc0_clk adc0_clk adc1_clk adc1_clk} {
-  lassign [lane_clock_window func $corner [lindex $pins 0]] least latest
-  set_clock_latency -source -early $least [get_clocks $clock]
-  set_clock_latency -source -late $latest [get_clocks $clock]
-  foreach pin $pins {
-    lassign [lane_clock_window func $corner $pin] least latest
-    set_clock_latency -source -early $least [get_ports $pin]
-    set_clock_latency -source -late $latest [get_ports $pin]
-  }
-}
-
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -94,7 +71,6 @@ set_false_path -hold -from [get_clocks adc1_clk] -to [get_clocks core_clk]
 # scan hops into the converter clocks
 # the only paths from core_clk into an adc clock are scan hops through lock-up
 # latches, which carry data only in shift, where scan_clk drives every pin. the
-# clocks are asynchronous here and their windows count from different pins, so
-# the hops are bounded as crossings.
+# clocks are asynchronous here, so the hops are bounded as crossings.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks {adc0_clk adc1_clk}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {adc0_clk adc1_clk}]

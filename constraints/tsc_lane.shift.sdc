@@ -4,26 +4,6 @@ source /opt/signoff/sdc.tcl
 # the top's scan muxes put scan_clk on every clock pin of the lane.
 create_clock -name scan_clk -period 10000 [get_ports {core_clk rx_clk shadow_clk adc0_clk adc1_clk}]
 
-# clock pin arrivals
-# each pin takes its window in the top in shift as source latency, and the
-# clock that of core_clk, from which the port budgets count before the tree.
-# the flow takes the slow corner's windows, where setup binds, and looks for
-# them from the project's root when it reads a copy of this file.
-set windows [file join [file dirname [info script]] tsc_lane.arrival.tcl]
-if {![file exists $windows]} {
-  set windows constraints/tsc_lane.arrival.tcl
-}
-source $windows
-set corner [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
-lassign [lane_clock_window shift $corner core_clk] least latest
-set_clock_latency -source -early $least [get_clocks scan_clk]
-set_clock_latency -source -late $latest [get_clocks scan_clk]
-foreach pin {core_clk rx_clk shadow_clk adc0_clk adc1_clk} {
-  lassign [lane_clock_window shift $corner $pin] least latest
-  set_clock_latency -source -early $least [get_ports $pin]
-  set_clock_latency -source -late $latest [get_ports $pin]
-}
-
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

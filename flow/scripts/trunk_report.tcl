@@ -75,14 +75,16 @@ judge "root-to-gate spread" [expr {[tcl::mathfunc::max {*}$gate_times] - [tcl::m
 
 # regions of the core clock
 # Lane regions count from the lane's pin, plus the lane's own latency to its
-# registers, lowest to highest.
+# registers, lowest to highest. The srams and the root's registers are sinks
+# like any register.
 lappend lines "core clock regions, $view corner: lowest, mean, highest arrival at registers"
 set regions [list \
   ungated [net_of u_clock_reset.u_buffer_ungated.u_cell Y] \
   estimator [net_of u_clock_reset.u_gate_estimator.u_cell GCLK] \
   capture [net_of u_clock_reset.u_gate_capture.u_cell GCLK] \
   lanes_core_clk [net_of clock_lane_core Y] \
-  lanes_rx_clk [net_of u_clock_reset.u_gate_root.u_cell GCLK]]
+  lanes_rx_clk [net_of u_clock_reset.u_gate_root.u_cell GCLK] \
+  root_registers [net_of clock_root_registers Y]]
 foreach lane {0 1 2 3} {
   lappend regions lane${lane}_shadow_clk [net_of u_clock_reset.u_gate_shadow$lane.u_cell GCLK]
 }
@@ -99,14 +101,13 @@ foreach {name net} $regions {
       continue
     }
     set master [[[$block findInst $inst] getMaster] getName]
-    if {[[[$block findInst $inst] getMaster] isBlock]} {
-      if {![dict exists $inside $master/$pin]} {
-        continue
-      }
+    if {[dict exists $inside $master/$pin]} {
       lassign [dict get $spread_inside $master/$pin] below above
       set time [expr {$time + [dict get $inside $master/$pin]}]
       lappend lowest [expr {$time + $below}]
       lappend highest [expr {$time + $above}]
+    } elseif {$master eq "tsc_lane"} {
+      utl::error FLW 961 "no latency inside the lane from $master/$pin"
     } else {
       lappend lowest $time
       lappend highest $time
@@ -127,10 +128,7 @@ judge "core_clk insertion, latest register" [tcl::mathfunc::max {*}$all_highest]
 judge "core_clk skew, both levels" \
   [expr {[tcl::mathfunc::max {*}$all_highest] - [tcl::mathfunc::min {*}$all_lowest]}] 100
 
-# root registers: the reset synchronizers, brought to the regions' arrival,
-# and the divider, which the plan puts at the root ahead of them
-lassign [clock_net_spread [net_of clock_root_registers Y] ""] low mean high count
-lappend lines [format "  %-30s %8.1f %8.1f %8.1f ps  (%d sinks, not counted above)" root_registers $low $mean $high $count]
+# the divider generates cfg_clk, so it belongs to the tree, not to its sinks
 lassign [clock_net_spread [net_of clock_divider Y] ""] low mean high count
 lappend lines [format "  %-30s %8.1f %8.1f %8.1f ps  (%d sinks, not counted above)" divider $low $mean $high $count]
 

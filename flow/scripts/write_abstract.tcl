@@ -19,10 +19,6 @@ close $source
 close $target
 set ::clock_tree_built 1
 read_sdc $model_sdc
-# The model and the latencies below count from the lane's pins, so the
-# pins' arrival windows in the top are taken off.
-unset_clock_latency -source [all_clocks]
-unset_clock_latency -source [get_ports {core_clk rx_clk shadow_clk adc0_clk adc1_clk}]
 set_propagated_clock [all_clocks]
 
 # mean latency from each clock pin to its registers, for the top's trunk
