@@ -1,8 +1,7 @@
 # Arrival of the rising edge at each clock pin of a lane in the routed top, in
 # ps, as the nominal arrival and the tolerance either side, by mode, corner
 # and pin. The arrival is taken midway between the early and late figure, and
-# the window holds it at all four lanes. The lane's constraints give each pin
-# its window as source latency, and the trunk report holds the top to it.
+# the window holds it at all four lanes. The trunk report holds the top to it.
 set lane_clock_windows {
   func {
     slow {

@@ -218,9 +218,9 @@ Test plan, and their results stand in the run records.
      - serious
      - Each crossing between clock pins of a lane on a chain has a lock-up
        latch (built with the scan stitching). In test mode the adc pins take
-       the scan clock from the lane's own core branch, and the lane's
-       constraints give every clock pin its arrival window by mode and
-       corner (R23).
+       the scan clock from the lane's own core branch, and the top is held
+       to an arrival window for every lane clock pin by mode and corner
+       (R23).
      - scan shift simulation, flat timing in ``shift``, sign-off timing of
        the lane in ``shift``, trunk report
    * - R22
@@ -238,14 +238,16 @@ Test plan, and their results stand in the run records.
    * - R23
      - The adc muxes of the south strip take their test input from the core
        clock, through a branch for each lane that follows the lane's
-       ``core_clk`` branch from the hub, and each lane is closed against an
-       arrival window for every clock pin. The branch also runs in
-       functional operation, where its mux holds it off. A lane closed
-       against windows that the routed top leaves would hide a hold race
-       between its pins.
+       ``core_clk`` branch from the hub, and the top is held to an arrival
+       window for every lane clock pin. The branch also runs in functional
+       operation, where its mux holds it off. A top that lets a lane's pins
+       drift apart would open a hold race between them that the lane,
+       closed with its pins at one arrival, does not see.
      - serious
-     - The windows stand in one constraints file that the lane's
-       constraints and the trunk report both read. The trunk report fails
+     - The windows stand in one constraints file that the trunk report
+       reads. Closing the lane against them as source latency failed in
+       three layouts (run record Lane clock-pin arrival), so that stays
+       open in the pending list. The trunk report fails
        when a lane pin's arrival leaves its window at either corner in
        either mode, or when a clock gate's enable has negative setup or
        hold slack. The functional load is four short branches ending at the

@@ -332,7 +332,8 @@ Each clock pin of a lane is fed by the top as below. In test mode
 from the core root, and the adc pins take it through their muxes from a
 branch that follows the lane's own core branch. The arrival window of each
 pin, by mode and corner, is given in the Sagunto-TSC specification, section
-Lane clock pins, and the lane is closed against it.
+Lane clock pins. The top is held to it, and the lane is closed with every
+pin at one arrival.
 
 ==============  ==================================  ================================
 pin             functional mode                     test mode

@@ -535,24 +535,25 @@ along the south strip, the adc registers were clocked 130 to 330 ps (slow
 corner) ahead of the core registers, and hold from each FIFO's storage into
 its read side failed in shift.
 
-A lane is closed alone, so its constraints give each clock pin the window of
-its arrival in the routed top, by mode and corner, as source latency (early
-at the least and late at the latest arrival). Each clock takes the window of
-its first pin, from which the port budgets count before the tree is built.
-The arrival is the rising edge's, midway between its early and late figure.
-The nominal arrival is the middle of the arrivals at the four lanes, and the
-tolerance covers their spread with 5 ps to spare, rounded up to 5 ps, and is
-at least 10 ps. The top brings a lane's three core pins to one arrival,
-counted with the mean latency over all of the lane's core registers, so the
-windows do not follow the differences between the lane's own trees. The
-top's derates act alike on a lane's pins and on the registers that its ports
-talk to, so they stay with the top's and the flat timing and are not part of
-the window.
+Each clock pin of a lane has a window of its arrival in the routed top, by
+mode and corner. The arrival is the rising edge's, midway between its early
+and late figure. The nominal arrival is the middle of the arrivals at the
+four lanes, and the tolerance covers their spread with 5 ps to spare,
+rounded up to 5 ps, and is at least 10 ps. The top brings a lane's three
+core pins to one arrival, counted with the mean latency over all of the
+lane's core registers, so the windows do not follow the differences between
+the lane's own trees. The trunk report fails when the arrival at any lane's
+pin leaves its window, at either corner and in either mode.
 
-Sign-off takes the windows of its corner. The layout flow times both corners
-under one set of constraints and takes the slow corner's windows, where setup
-binds. The trunk report fails when the arrival at any lane's pin leaves its
-window, at either corner and in either mode.
+The lane itself is closed with every clock pin at one arrival, as before.
+Its constraints carried the windows as source latency in three layouts, and
+none closed (run record Lane clock-pin arrival): windows as wide as the top's
+early and late figures made the lane's port budgets count from a register on
+another pin with no common clock path, which took 6,493 hold buffers and
+216 ps of setup; the midway windows left the lane with 2 ps of setup in the
+flow, a 28 ps hold miss in shift from ``adc_rst_n`` and 11 slew misses at
+sign-off. The windows therefore bind the top, and the flat timing of both
+levels shows what the lane sees of them.
 
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
 pin             func, SS    func, TT    func, FF    shift, SS   shift, TT   shift, FF
