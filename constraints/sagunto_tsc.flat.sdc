@@ -9,3 +9,13 @@ foreach channel {0 1 2 3 4 5 6 7} {
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks adc${channel}_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks adc${channel}_clk] -to [get_clocks core_clk]
 }
+
+# scan hops from the core clock into the converter clocks inside the lanes
+# the lanes' chains pass from core_clk registers through lock-up latches into
+# adc registers. in functional mode the scan inputs carry no data and the
+# clocks are asynchronous, so the hops are bounded as crossings, as the lane's
+# own constraints bound them.
+foreach channel {0 1 2 3 4 5 6 7} {
+  set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks adc${channel}_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc${channel}_clk]
+}
