@@ -72,7 +72,7 @@ TOP_LAYOUT = $(call run-layout,flow/sagunto_tsc/config.mk,sagunto_tsc,$(TOP),$(1
 # lane synthesis
 synth-lane: $(LANE_SYNTH)/tsc_lane.v
 
-$(eval $(call stamp-rule,lane-synth,$(RTL) $(wildcard constraints/tsc_lane*) tools/synth.tcl))
+$(eval $(call stamp-rule,lane-synth,$(RTL) $(LANE_SDC) tools/synth.tcl))
 $(LANE_SYNTH)/tsc_lane.v: $(STAMPS)/lane-synth.sha256
 	$(call run-synthesis,tsc_lane,$(LANE_SYNTH),$(RTL),$(LANE_SDC),,,)
 
@@ -95,7 +95,7 @@ place-lane: $(LANE_RESULTS)/1_synth.odb
 # lane clock trees, routing, fill and GDS
 route-lane: $(LANE_RESULTS)/6_final.gds
 
-$(eval $(call stamp-rule,lane-route,$(ROUTE_HOOKS)))
+$(eval $(call stamp-rule,lane-route,$(ROUTE_HOOKS) constraints/tsc_lane.shift.sdc))
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/3_place.odb $(STAMPS)/lane-route.sha256
 	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),clean_cts clean_route clean_finish)
 	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),route)
@@ -108,7 +108,7 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/3_place.odb $(STAMPS)/lane-route.sh
 # corner, each written by a separate run, so that no corner sees another
 abstract-lane: $(LANE_ABSTRACT)/tsc_lane.lef
 
-$(eval $(call stamp-rule,lane-abstract,flow/scripts/write_abstract.tcl $(wildcard constraints/tsc_lane*)))
+$(eval $(call stamp-rule,lane-abstract,flow/scripts/write_abstract.tcl $(LANE_SDC)))
 $(LANE_ABSTRACT)/tsc_lane.lef: $(LANE_RESULTS)/6_final.gds $(STAMPS)/lane-abstract.sha256
 	mkdir -p $(LANE_ABSTRACT)
 	$(call run-layout-script,flow/scripts/write_abstract.tcl,$(LANE_ABSTRACT)/slow.log,RESULTS_DIR=$(LANE_RESULTS) ABSTRACT_DIR=$(LANE_ABSTRACT) VIEW=slow LIB_FILES="$(SLOW_LIBS)")
@@ -159,7 +159,7 @@ early-lane: $(LANE_RESULTS)/3_place.odb
 # and the srams as macros
 synth-top: $(TOP_SYNTH)/sagunto_tsc.v
 
-$(eval $(call stamp-rule,top-synth,$(RTL) $(wildcard constraints/sagunto_tsc*) tools/synth.tcl))
+$(eval $(call stamp-rule,top-synth,$(RTL) $(TOP_SDC) tools/synth.tcl))
 $(TOP_SYNTH)/sagunto_tsc.v: $(STAMPS)/top-synth.sha256 $(LANE_ABSTRACT)/tsc_lane.lef
 	$(call run-synthesis,sagunto_tsc,$(TOP_SYNTH),$(RTL),$(TOP_SDC),tsc_lane,$(SRAM_LIBS) $(LANE_ABSTRACT)/tsc_lane_slow.lib,$(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef)
 
@@ -186,7 +186,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_synth.odb $(STAMPS)/top-place.sha25
 route-top: $(TOP_RESULTS)/6_final.gds
 
 $(eval $(call stamp-rule,top-route,$(ROUTE_HOOKS) flow/scripts/top_pre_cts.tcl \
-  flow/scripts/top_post_cts.tcl flow/scripts/top_input_hold.tcl))
+  flow/scripts/top_post_cts.tcl flow/scripts/top_input_hold.tcl constraints/sagunto_tsc.shift.sdc))
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-route.sha256 $(LANE_RESULTS)/6_final.gds
 	$(call TOP_LAYOUT,clean_cts clean_route clean_finish)
 	$(call TOP_LAYOUT,route)
