@@ -67,10 +67,3 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks adc0_clk] -to [get_cl
 set_false_path -hold -from [get_clocks adc0_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks adc1_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks adc1_clk] -to [get_clocks core_clk]
-
-# scan hops into the converter clocks
-# the only paths from core_clk into an adc clock are scan hops through lock-up
-# latches, which carry data only in shift, where scan_clk drives every pin. the
-# clocks are asynchronous here, so the hops are bounded as crossings.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks {adc0_clk adc1_clk}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {adc0_clk adc1_clk}]
