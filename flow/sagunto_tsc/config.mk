@@ -29,9 +29,9 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_ABSTRACT)/tsc_lane_slow.lib
 export ADDITIONAL_GDS = $(LANE_GDS)
 
 # floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.397
-export CORE_MARGIN = 1.08
+# The outline is the one frozen with the RTL, from a utilization of 52%.
+export DIE_AREA = 0 0 437.912 175.152
+export CORE_AREA = 1.08 1.08 436.806 174.07
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_pre_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
