@@ -4,7 +4,7 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
 THREADS ?= 8
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 export TMPDIR := /tmp
 
 SYNTHESIS_EXE := gatesyn
