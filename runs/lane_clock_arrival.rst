@@ -195,3 +195,34 @@ both routed levels, so the hold race is checked here only through the
 arrivals at the lane pins. The top keeps its misses on the raw reset and scan
 ports (listed as pending): -165.5 ps in the rebuild against -136.0 ps in the
 baseline.
+
+The layout that went to sign-off
+--------------------------------
+
+The adc branches and the balance of a lane's three core pins went into the
+final layout. The windows did not go into the lane's constraints: the lane
+closed against them in none of the three layouts above (the wide windows,
+the midway windows, and the midway windows with the shift hold step taking
+the ``adc_rst_n`` path), so the lane is closed with its pins at one
+arrival, as before. The crossing bound on the lock-up hops into the adc
+clocks was also taken out of the lane's constraints. Without the windows the
+hops meet on one edge, and with the bound the timing-driven placement moved
+and left the lane at -15.5 ps on its coefficient inputs (against +31.3 ps
+without it, the same netlist at the same thread count). The flat session
+bounds the hops as crossings, since the lane's pins are apart there.
+
+The trunk report on the top built with these changes (layout *int2*, from
+the lane of the slvt swap) meets every target of the trunk and misses only
+windows::
+
+    core_clk skew, both levels                       76.0 ps  limit   100  met
+    u_lane0/rx_clk         332.6   389.5   361.0 ps  window  340  360  MISSED
+    u_lane2/core_clk       307.2   361.6   334.4 ps  window  340  360  MISSED
+    trunk report, slow corner: 7 targets missed
+    u_lane2/adc0_clk       196.2   227.1   211.7 ps  window  213  233  MISSED
+    trunk report, fast corner: 1 targets missed
+
+The core skew figure now counts the SRAMs and the root's registers (runs
+section Core clock skew). The windows stay the top's target, and the row
+``lane_clock_arrival`` stays open until the trunks aim at them and are
+trimmed on the routed wires.

@@ -159,6 +159,24 @@ cell. On the lane of this run it stopped with::
 and wrote no database, so the copy to ``5_route.odb`` and the make target
 fail. The check of the view failed on the two attempts above.
 
+Outline
+-------
+
+A whole sign-off of this lane (run *int1*) passed every check but two::
+
+    fail die_area_um2: 8275.8 (at most 8050)
+    fail core_area_um2: 7859.1, recorded as 7638.2 (within 153)
+
+The floorplan sized the core at 56% of the synthesized area, and synthesis
+without SLVT gave 29,818 cells and 4,134 um2 against 28,352 cells at the
+freeze, so the die grew by 2.8% past the outline frozen with the RTL, which
+the specification holds as a goal. Both levels now take the frozen outline
+as the die and core of their floorplans (``DIE_AREA``, ``CORE_AREA``). At
+medium effort the lane would then start at 57.8% of its core, past the
+floorplan check's 56% within 1.5 points; synthesis at high effort gives
+28,488 cells and 4,076 um2 (clock missed by 1 ps in its own estimate,
+against 7 ps at medium), which starts the lane at about 57%.
+
 Not run
 -------
 
