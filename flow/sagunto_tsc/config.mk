@@ -82,8 +82,13 @@ export SETUP_SLACK_MARGIN = 20
 # read 11 ps less hold slack at the fast corner on these paths than the
 # flow's.
 export SHIFT_SDC = $(dir $(DESIGN_CONFIG))../../constraints/sagunto_tsc.shift.sdc
-export INPUT_HOLD_PORTS = core_rst_n adc_rst_n s_axi_aresetn tx_rst_n dac_in*
+# The scan inputs under the lanes join them: in shift their wires are too
+# short for the lanes' hold at the fast corner, where the lanes' registers
+# are clocked after the top's mean arrival. Their functional setup has about
+# 73 ps at the slow corner, so their margin is 10 ps, which two buffers meet.
+export INPUT_HOLD_PORTS = core_rst_n adc_rst_n s_axi_aresetn tx_rst_n dac_in* scan_in*
 export INPUT_HOLD_MARGIN = 25
+export INPUT_HOLD_SCAN_MARGIN = 10
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/top_input_hold.tcl
 # The supply drop is judged at sign-off, against the bumps, so the flow's own
 # analysis, which cannot take M8 and M9, is left out.

@@ -8,10 +8,18 @@
 # have over 150 ps to spare at these endpoints.
 set spef $::env(RESULTS_DIR)/input_hold.spef
 set margin $::env(INPUT_HOLD_MARGIN)
+set scan_margin $::env(INPUT_HOLD_SCAN_MARGIN)
 set inputs [get_ports $::env(INPUT_HOLD_PORTS)]
 set delay_cell BUFx2_ASAP7_75t_R
 # least delay of one buffer at each corner, so that a round rarely falls short
 set step [dict create slow 25.0 fast 10.0]
+
+# the scan inputs keep a smaller margin, since their functional setup pays
+# for each buffer about twice what it gives at the fast corner
+proc margin_of {path} {
+  set start [get_full_name [get_property $path startpoint]]
+  expr {[string match scan_in* $start] ? $::scan_margin : $::margin}
+}
 
 proc extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -36,7 +44,11 @@ for {set round 0} {$round < 4} {incr round} {
                     -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
       set pin [get_full_name [get_property $path endpoint]]
       set slack [get_property $path slack]
-      set count [expr {int(ceil(($margin - $slack) / [dict get $step $corner]))}]
+      set own_margin [margin_of $path]
+      if {$slack >= $own_margin} {
+        continue
+      }
+      set count [expr {int(ceil(($own_margin - $slack) / [dict get $step $corner]))}]
       utl::info FLW 995 [format "round %d, %s at the %s corner: hold slack %.1f ps" \
         $round $pin $corner $slack]
       if {![dict exists $counts $pin] || [dict get $counts $pin] < $count} {
@@ -70,6 +82,9 @@ utl::info FLW 996 [format "%d delay buffers on the inputs, worst shift hold slac
 foreach corner {slow fast} {
   report_checks -from $inputs -path_delay min -corner $corner -format end -group_path_count 10
 }
-if {[llength [find_timing_paths -from $inputs -path_delay min -group_path_count 1 -slack_max $margin]] > 0} {
-  utl::error FLW 997 "inputs still miss shift hold by the margin after $round rounds"
+foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 2000 \
+                -endpoint_path_count 1 -slack_max $margin] {
+  if {[get_property $path slack] < [margin_of $path]} {
+    utl::error FLW 997 "inputs still miss shift hold by the margin after $round rounds"
+  }
 }
