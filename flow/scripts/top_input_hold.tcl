@@ -7,6 +7,8 @@
 # alone. In functional mode the resets' bound and the pass-through budget
 # have over 150 ps to spare at these endpoints.
 set spef $::env(RESULTS_DIR)/input_hold.spef
+# the flow sources this inside a procedure, and margin_of reads these two
+global margin scan_margin
 set margin $::env(INPUT_HOLD_MARGIN)
 set scan_margin $::env(INPUT_HOLD_SCAN_MARGIN)
 set inputs [get_ports $::env(INPUT_HOLD_PORTS)]
