@@ -87,3 +87,24 @@ broken::
 
     SCAN SHIFT PASS: 20 chains
     the broken copy failed, as it must
+
+Scan input hold with the final lane
+-----------------------------------
+
+With the lane of the threshold swap and the top of the adc branches, the
+short wires from the south-edge ``scan_in`` ports to the lanes missed hold
+in ``shift`` at the fast corner, on the routed top before its fill::
+
+    u_lane2/scan_in[3] (tsc_lane)         257.59  248.32   -9.26 (VIOLATED)
+    u_lane1/scan_in[0] (tsc_lane)         266.87  260.08   -6.79 (VIOLATED)
+
+The port counts from the scan clock's mean arrival at the top's registers
+(226.7 ps), while the lane's registers behind its ``core_clk`` pin (209.2 ps)
+take their edge later than that mean at the fast corner, so the lane's hold
+time at its pin (40.4 ps) is not covered by 21 ps of wire. The same inputs
+keep 73.4 ps of functional setup at the slow corner (``scan_in[8]`` into
+``u_lane2/scan_in[0]``). A delay buffer costs about 2.3 times at the slow
+corner what it gives at the fast one, so the scan inputs join the inputs
+that the fill stage's hook delays, at a margin of 10 ps rather than the 25
+ps of the resets and ``dac_in``: two buffers, about 22 ps at the fast corner
+and 50 ps at the slow one.
