@@ -206,31 +206,21 @@ Arrival windows at the clock pins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The macro's own clock pins take the edge as the origin and ask no window of
-the chip. Inside it, each lane's clock pins must receive the edge within the
-window that the lane was closed for. The lane's constraints in
-``constraints/tsc_lane.sdc`` do not give these windows yet, so the window
-columns of the table below are to be filled from that file when they do.
-The arrival columns are the latency from the macro's ``core_clk`` pin to
-each lane pin on the routed top (Clock trunk plan, section Branch ends),
-lowest to highest over the four lanes in ``func``. The
-converter pins are fed from the south strip's muxes and are not in the
-trunk plan.
+the chip. Inside it, each lane clock pin has a window of its arrival in the
+routed top, by mode and corner, which the top's trunk must hold. The
+windows stand in ``constraints/tsc_lane.arrival.tcl`` and in the Sagunto-TSC
+specification, section Lane clock pins, and ``make trunk-report`` checks
+the routed top against them at both corners and in both modes. The lane
+itself is closed with its five clock pins at one arrival, because closing
+it against the windows failed (run record Lane clock-pin arrival). The
+top's trunk does not yet hold every window, so this item is open in the
+pending list (``lane_clock_arrival``), and the flat timing of both levels
+is the check that covers the lanes inside the top.
 
-.. table:: Lane clock pin windows
-
-   ==============  ==============  ==============  ==============  ==============
-   lane pin        arrival, slow   arrival, fast   window, slow    window, fast
-   ==============  ==============  ==============  ==============  ==============
-   ``core_clk``    314.5-320.1 ps  175.9-179.6 ps
-   ``rx_clk``      315.7-317.8 ps  170.2-173.0 ps
-   ``shadow_clk``  335.6-364.2 ps  179.2-190.0 ps
-   ``adc0_clk``
-   ``adc1_clk``
-   ==============  ==============  ==============  ==============  ==============
-
-In ``shift`` the lanes' converter pins take the scan clock through the south
-strip's muxes about 460 ps before the core pins take it through the trunk
-(runs section Flat timing).
+In test mode every lane pin carries ``scan_clk`` from the core root, the
+converter pins through their muxes from a branch that follows the lane's
+own core branch, so a lane's converter registers take the scan clock with
+its core registers.
 
 Configuration clock and AXI
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
