@@ -65,7 +65,10 @@ for {set round 0} {$round < 4} {incr round} {
   global_route -start_incremental
   dict for {pin count} $counts {
     set iterm [$block findITerm $pin]
-    lassign [[$iterm getInst] getLocation] x y
+    # at the pin itself, since a lane's origin lies up to 100 um from its pins
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set place [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -location $place \
