@@ -86,9 +86,10 @@ export SHIFT_SDC = $(dir $(DESIGN_CONFIG))../../constraints/sagunto_tsc.shift.sd
 # short for the lanes' hold at the fast corner, where the lanes' registers
 # are clocked after the top's mean arrival. Their functional setup has about
 # 73 ps at the slow corner, so their margin is 10 ps, which two buffers meet.
-# tdd_rx_en missed shift hold by 1 ps at sign-off into u_align.rx_capture at
-# the fast corner, with 158 ps of functional setup.
-export INPUT_HOLD_PORTS = core_rst_n adc_rst_n s_axi_aresetn tx_rst_n dac_in* scan_in* tdd_rx_en
+# tdd_rx_en and s_axi_wdata[26] missed shift hold by 1 ps at sign-off at the
+# fast corner, so they join too, with the other AXI inputs. Their functional
+# setup has over 150 ps to spare.
+export INPUT_HOLD_PORTS = core_rst_n adc_rst_n s_axi_* tx_rst_n dac_in* scan_in* tdd_rx_en
 export INPUT_HOLD_MARGIN = 25
 export INPUT_HOLD_SCAN_MARGIN = 10
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/top_input_hold.tcl
