@@ -15,3 +15,11 @@ routing-10,sagunto_tsc,gds,-136.02,-1627.59,12.80,0,0,40904,M7 straps of 0.544 u
 top-1,sagunto_tsc,gds,30.64,0,13.97,0,0,40850,raw resets' input delay from the clock pin; lanes' scan ports on the south edge under each lane; 6 delay buffers on the resets' shift hold paths
 top-2,sagunto_tsc,gds,30.64,0,13.97,0,0,40856,as top-1 with dac_in among the delayed inputs: 89 delay buffers
 top-3,sagunto_tsc,gds,30.64,0,13.97,0,0,40868,as top-2 with a shift hold margin of 25 ps on the delayed inputs: 254 delay buffers
+base,tsc_lane,gds,62.60,0,15.90,0,0,4622,commit 8fd6799 rebuilt on a new machine: the layout of routing-3 again
+base,sagunto_tsc,gds,-136.02,-1627.59,12.80,0,0,40904,commit 8fd6799 rebuilt: the layout of routing-10 again
+int1,tsc_lane,gds,31.34,0,16.09,0,0,4653,synthesis without slvt and the threshold swap after routing: 14.8% slvt; die grew to 8276 um2
+int1,sagunto_tsc,gds,20.20,0,13.47,0,0,,raw resets from the clock pin; scan ports under the lanes; threshold swap: 0.3% slvt
+int2,sagunto_tsc,gds,20.22,0,13.49,0,0,,adc scan branches from each lane's core branch; trunk report counts srams and root registers; windows missed by up to 18 ps
+final,tsc_lane,gds,38.60,0,16.08,0,0,4626,frozen outline; synthesis at high effort: 57.5% at the floorplan; 9.5% slvt; whole sign-off PASS (commit b51da9e)
+final,sagunto_tsc,gds,-146.54,-1888.47,13.76,0,0,,scan inputs delayed by buffers that the hook put at the lanes' origin; its sign-off stopped
+final-2,sagunto_tsc,gds,20.04,0,13.76,0,0,,hook buffers at the pin; tdd_rx_en among the delayed inputs (commit c5679d4)
