@@ -428,6 +428,11 @@ if {$mode eq "func"} {
       if {[dict exists $latches $name] || [dict exists $skipped [get_full_name [$pin instance]]]} {
         continue
       }
+      # the converter muxes take the core clock on their test input, which the
+      # register search follows past the mode's case analysis
+      if {![has_clock $pin $clock]} {
+        continue
+      }
       set times [arrival $pin rise]
       if {[llength $times] == 0} {
         lappend ::clock_failures "$clock: no arrival at $name"
