@@ -47,3 +47,46 @@ and the AXI inputs as well (commit 83f9679, after the whole sign-off of
 c5679d4 missed ``hold/shift/FF`` by 0.7 ps from ``s_axi_wdata[26]`` into
 ``u_axi.write_data[26]`` and was stopped). The placement does not
 read the hook's settings, so a clean build gives the same placement.
+
+The top's whole sign-off on the layout of commit 83f9679 ran from 18:15 to
+19:04 UTC (``signoff run signoff/sagunto_tsc.toml -j 8 --record``), after
+the lane's run of b51da9e, whose outputs it read for ``levels``::
+
+    PASS  slack        36 of 36 items passed, 152 s
+    PASS  drc          3 of 3 items passed, 2906 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... die_area_um2=76701 ... power_mw=97.515 period_ns=1 setup_slack_ns=0.023962 hold_slack_ns=0.010238 ...
+    SIGNOFF PASS sagunto_tsc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+and the lane's, from 17:38 to 18:02 UTC::
+
+    figures: ... die_area_um2=8050 core_area_um2=7638.2 ... power_mw=11.555 period_ns=1 setup_slack_ns=0.048912 hold_slack_ns=0.016067 ...
+    SIGNOFF PASS tsc_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Both runs wrote ``runs/signoff.csv``. The top's ``lock`` check read no
+locked copy from the folder it ran in and was not applicable there; ``make
+ci`` runs it.
+
+Project checks on the same layouts
+----------------------------------
+
+=========================  ==================================================
+check                      result
+=========================  ==================================================
+``make scan-shift-lane``   4 chains pass; the broken copy fails
+``make scan-shift-top``    20 chains pass; the broken copy fails
+``make reset-check``       pass in every order; the broken copy fails
+``make check-floorplan``   pass (lane 57.5%, top 52.3% at the floorplan)
+``make slvt-check``        lane 9.5%, top 0.5%; the written case fails
+``make bump-sources``      pass
+``make trunk-report``      every target of the specification's table met at
+                           both corners; 12 lane pin windows missed at the
+                           slow corner and 4 at the fast one (pending)
+``make flat-timing``       @FLAT@
+``make clock-report``      @CLOCK@
+=========================  ==================================================
+
+The whole of ``make signoff`` took 40 minutes from a clean clone to the
+lane's verdict (13 for both layouts, 24 for the lane's sign-off, at
+``THREADS=8``), and the top's sign-off 49 minutes.

@@ -2,32 +2,32 @@ name,figure,value
 sagunto_tsc,bench_cycles,4111
 sagunto_tsc,bench_latency_cycles,20
 sagunto_tsc,bench_samples_per_cycle,8
-sagunto_tsc,cell_area_um2,3233.26
+sagunto_tsc,cell_area_um2,3261.94
 sagunto_tsc,core_area_um2,75293.5
-sagunto_tsc,die_area_um2,76702
+sagunto_tsc,die_area_um2,76701.2
 sagunto_tsc,excepted_endpoints,16
 sagunto_tsc,exceptions,8
-sagunto_tsc,hold_slack_ns,-0.062866
+sagunto_tsc,hold_slack_ns,0.010238
 sagunto_tsc,max_delays_ns,1
 sagunto_tsc,period_ns,1
-sagunto_tsc,power_mw,98.5688
-sagunto_tsc,setup_slack_ns,-0.130861
-sagunto_tsc,synth_cells,10718
+sagunto_tsc,power_mw,97.5153
+sagunto_tsc,setup_slack_ns,0.023962
+sagunto_tsc,synth_cells,10815
 sagunto_tsc,timed_endpoints,13922
-sagunto_tsc,wire_length_um,449715
+sagunto_tsc,wire_length_um,450774
 tsc_lane,bench_cycles,4111
 tsc_lane,bench_latency_cycles,20
 tsc_lane,bench_samples_per_cycle,8
-tsc_lane,cell_area_um2,4621.83
+tsc_lane,cell_area_um2,4626.2
 tsc_lane,core_area_um2,7638.17
 tsc_lane,die_area_um2,8049.99
 tsc_lane,excepted_endpoints,82
 tsc_lane,exceptions,8
-tsc_lane,hold_slack_ns,0.015729
+tsc_lane,hold_slack_ns,0.016067
 tsc_lane,max_delays_ns,1
 tsc_lane,period_ns,1
-tsc_lane,power_mw,11.8643
-tsc_lane,setup_slack_ns,0.069937
-tsc_lane,synth_cells,28352
+tsc_lane,power_mw,11.5551
+tsc_lane,setup_slack_ns,0.048912
+tsc_lane,synth_cells,28488
 tsc_lane,timed_endpoints,15666
-tsc_lane,wire_length_um,203695
+tsc_lane,wire_length_um,206385
