@@ -214,3 +214,22 @@ Not checked
 The sign-off extraction writes one SPEF for every corner, so the slow and
 fast flat figures differ in their cells only. The typical corner has no flat
 session. The proposed fixes have not been run.
+
+Closing layouts
+---------------
+
+On the layouts of the closing runs (the lane of commit b51da9e, the top of
+commit 83f9679), after the trunk report took the SRAMs and the root's
+registers as sinks, and the flat report took only registers that the clock
+reaches in the mode (the converter muxes' test input now carries the core
+clock)::
+
+    core_clk, both levels         15301 sinks  mean  460.2 to  519.2 ps  skew   59.0 ps  insertion  561.6 ps  ok
+    core_clk, both levels         15301 sinks  mean  241.5 to  290.3 ps  skew   48.9 ps  insertion  312.4 ps  ok
+    clock agreement, core_clk skew, both levels: flat 48.9 ps, trunk 42.4 ps, difference +6.5 ps against 10 ps: agree
+
+The first line is the slow corner, the second the fast one. Skew within a
+lane is 10.9 to 29.8 ps (slow) and 9.5 to 27.1 ps (fast). Faults 1 and 2
+above (the lane view's latency taken with an ideal edge, the SRAM clock
+buffers beside their leaf) were not changed; the figures meet their targets
+with them.

@@ -83,8 +83,13 @@ check                      result
 ``make trunk-report``      every target of the specification's table met at
                            both corners; 12 lane pin windows missed at the
                            slow corner and 4 at the fast one (pending)
-``make flat-timing``       @FLAT@
-``make clock-report``      @CLOCK@
+``make flat-timing``       pass in both modes at both corners, every net
+                           annotated (func setup +24.0 ps slow, hold +0.7 ps
+                           fast; shift hold +16.5 ps slow, +0.7 ps fast)
+``make clock-report``      pass: core_clk skew 59.0 ps (slow) and 48.9 ps
+                           (fast) across both levels, 9.5 to 29.8 ps in a
+                           lane, insertion 561.6 and 312.4 ps; agrees with
+                           the trunk report within 6.5 ps
 =========================  ==================================================
 
 The whole of ``make signoff`` took 40 minutes from a clean clone to the
