@@ -95,3 +95,22 @@ of a few nets and in the last digit of some values, as one session's
 extraction differs slightly from the next. The shift
 mode's timing views of the top are written as well, from the shift
 constraints. The lane has no shift timing view.
+
+Closing layouts
+---------------
+
+``make views`` on the closing layouts (the lane of commit b51da9e, the top
+of commit 83f9679, against that top's whole sign-off run) fails on five
+groups, all with the view more pessimistic than sign-off::
+
+    func   slow     max  input   axi                     370.6      207.6           -163.0      100.6  OFF
+    func   typical  max  input   axi                     570.0      462.0           -108.0       74.4  OFF
+    func   fast     max  input   axi                     677.9      598.0            -79.9       60.2  OFF
+    func   slow     max  output  pass-through            143.5      123.1            -20.4       20.0  OFF
+    shift  slow     max  input   pass-through           5436.2     5409.5            -26.8       20.0  OFF
+
+The AXI inputs and the pass-through now carry the fill stage's delay
+buffers for shift hold, and the AXI group's gap grew from 70.5 to 163 ps.
+The cause was not traced in this work; the views are pessimistic, not
+optimistic, in every group that fails. Every other group is within its
+tolerance.
