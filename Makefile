@@ -269,15 +269,24 @@ VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/sagunto_tsc
 VIEWS_TOLERANCE := 20
 VIEWS_CHECK := $(VIEWS)/sagunto_tsc/check
 COMPARE_VIEWS = $(PYTHON) scripts/compare_views.py --design sagunto_tsc --sta $(FLAT_STA) \
-  --signoff $(VIEWS_SIGNOFF)/timing --arrivals $(VIEWS_CHECK)/signoff --tolerance $(VIEWS_TOLERANCE)
+  --signoff $(VIEWS_SIGNOFF)/timing --arrivals $(VIEWS_CHECK)/signoff --tolerance $(VIEWS_TOLERANCE) \
+  --reference $(VIEWS_CHECK)/routed
 SIGNOFF_ARRIVALS = $(call run-layout-script,flow/scripts/write_constraints.tcl,$(VIEWS_CHECK)/signoff/$(2)_$(1).log, \
   RESULTS_DIR=$(TOP_RESULTS) SPEF=$(VIEWS)/sagunto_tsc/sagunto_tsc_$(1).spef SDC=$(call view-sdc,sagunto_tsc,$(2)) \
   OUTPUT=$(VIEWS_CHECK)/signoff/$(2)_$(1).sdc ARRIVALS=$(VIEWS_CHECK)/signoff/$(2)_$(1).arrivals \
   REFERENCES=$(VIEWS_SIGNOFF)/timing/$(2)/$(call view-code,$(1))/effective.sdc LIB_FILES="$(call TOP_VIEW_LIBS,$(1))")
 
+# every port's worst path on the routed top, with sign-off's constraints and
+# parasitics, since sign-off lists only each endpoint's worst path
+PORT_SLACKS = $(call run-layout-script,flow/scripts/port_slacks.tcl,$(VIEWS_CHECK)/routed/$(2)_$(1).log, \
+  RESULTS_DIR=$(TOP_RESULTS) SPEF=$(VIEWS_SIGNOFF)/parasitics/$(call view-code,$(1)).spef \
+  SDC=$(VIEWS_SIGNOFF)/timing/$(2)/$(call view-code,$(1))/effective.sdc \
+  OUTPUT=$(VIEWS_CHECK)/routed/$(2)_$(1).slacks LIB_FILES="$(call TOP_VIEW_LIBS,$(1))")
+
 views-check:
-	rm -rf $(VIEWS_CHECK)/signoff && mkdir -p $(VIEWS_CHECK)/signoff
+	rm -rf $(VIEWS_CHECK)/signoff $(VIEWS_CHECK)/routed && mkdir -p $(VIEWS_CHECK)/signoff $(VIEWS_CHECK)/routed
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call SIGNOFF_ARRIVALS,$(corner),$(mode));))
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call PORT_SLACKS,$(corner),$(mode));))
 	$(COMPARE_VIEWS) --views $(VIEWS)/sagunto_tsc --work $(VIEWS_CHECK)/compare --report $(VIEWS_CHECK)/compare.txt \
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(call view-code,$(corner)) $(call corner-libs,$(call view-code,$(corner))))
 	rm -rf $(VIEWS)/broken && mkdir -p $(VIEWS)/broken/check

@@ -4,7 +4,20 @@
 The view is instantiated alone in a wrapper and timed with the constraints
 as sign-off read them, each mode and corner in a session of its own. The
 worst setup and hold slack of every port group, inputs and outputs apart,
-must lie within the tolerance of sign-off's figure for the same group.
+must lie within the tolerance of the routed level's figure for the same
+group.
+
+For outputs that figure is sign-off's: each output port is an endpoint, and
+sign-off lists the worst path of every endpoint. For inputs it is not, since
+an input whose paths are nowhere the worst at their registers is missing
+from sign-off's lists, while the view's arc on that input carries its worst
+path. The inputs' figure therefore comes from a session that times the worst
+path of every port with sign-off's constraints and parasitics (--reference).
+That session is tied to sign-off on the inputs: every input path that both
+list must agree within the tolerance, and no input group may read better
+than sign-off's own worst by more than it. Its outputs are not used: it
+gives a budget counted from a reference register no common path credit
+against the launching register, which sign-off gives.
 """
 
 import argparse
@@ -315,9 +328,10 @@ def time_view(args, work, mode, corner, signoff_corner, libs, bits):
     return worst_by_group(output, bits), unlatched, forwarded
 
 
-def worst_by_group(path, bits):
+def worst_by_group(path, bits, paths=None):
     """{(side, direction, group): slack} over the paths that start at an
-    input port or end at an output port."""
+    input port or end at an output port. Each such path's slack goes into
+    paths, if given, under (side, end, start)."""
     worst = {}
     ended = False
     for line in open(path):
@@ -339,6 +353,8 @@ def worst_by_group(path, bits):
         else:
             continue
         worst[key] = min(slack, worst.get(key, slack))
+        if paths is not None:
+            paths[(side, end, start)] = slack
     if not ended:
         fail(f"{path}: no end line, the session stopped early")
     return worst
@@ -349,6 +365,8 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--views", required=True, help="the level's views folder")
     parser.add_argument("--signoff", required=True, help="sign-off's timing folder")
+    parser.add_argument("--reference", required=True,
+                        help="folder of MODE_CORNER.slacks, every port's worst path on the routed level")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corner", action="append", nargs="+", required=True,
                         metavar=("VIEW:SIGNOFF", "LIB"), help="a corner's names and its cell libraries")
@@ -373,24 +391,50 @@ def main():
             tsv = os.path.join(args.signoff, mode, signoff_corner, "sta.tsv")
             if not os.path.isfile(tsv):
                 fail(f"missing {tsv}")
-            signoff = worst_by_group(tsv, bits)
+            listed = {}
+            signoff = worst_by_group(tsv, bits, listed)
             if not signoff:
                 fail(f"{tsv}: no port paths")
+            path = os.path.join(args.reference, f"{mode}_{view_corner}.slacks")
+            if not os.path.isfile(path):
+                fail(f"missing {path}")
+            timed = {}
+            routed = worst_by_group(path, bits, timed)
+            # the routed level's session against sign-off's own lists
+            shared = [key for key in listed if key in timed and bits.get(key[2]) == "input"]
+            if not shared:
+                fail(f"{path}: no input path in common with {tsv}")
+            apart = max(abs(timed[key] - listed[key]) for key in shared)
+            verdict = "ok" if apart <= args.tolerance else "OFF"
+            misses += verdict != "ok"
+            notes.append(f"{mode} {view_corner}: {len(shared)} input paths listed by sign-off and by the routed "
+                         f"level's session, at most {apart:.1f} ps apart: {verdict}")
+            for key in sorted(signoff):
+                if key[1] != "input":
+                    continue
+                if key not in routed or routed[key] > signoff[key] + args.tolerance:
+                    rows.append((mode, view_corner, key[0], key[1], key[2], signoff[key], routed.get(key), None,
+                                 None, None, "ROUTED ABOVE SIGN-OFF"))
+                    misses += 1
+            # inputs against the session, outputs against sign-off
+            routed = {key: value for key, value in routed.items() if key[1] == "input"}
+            routed.update({key: value for key, value in signoff.items() if key[1] == "output"})
             view, unlatched, forwarded = time_view(args, args.work, mode, view_corner, signoff_corner, corner[1:], bits)
             notes.append(compare_references(args, mode, view_corner, signoff_corner))
-            for key in sorted(signoff):
+            for key in sorted(routed):
                 side, direction, group = key
                 if key not in view:
-                    rows.append((mode, view_corner, side, direction, group, signoff[key], None, None, None, "MISSING"))
+                    rows.append((mode, view_corner, side, direction, group, signoff.get(key), routed[key], None, None,
+                                 None, "MISSING"))
                     misses += 1
                     continue
                 ports = [bit for bit, way in bits.items() if way == direction and group_of(bit) == group]
-                difference = view[key] - signoff[key]
+                difference = view[key] - routed[key]
                 # A bound that ignores clock latency has no arc in the view,
                 # whose arcs all count from the clock pin.
                 if side == "max" and direction == "input" and ports and all(bit in unlatched for bit in ports):
-                    rows.append((mode, view_corner, side, direction, group, signoff[key], view[key], difference,
-                                 None, "not comparable"))
+                    rows.append((mode, view_corner, side, direction, group, signoff.get(key), routed[key], view[key],
+                                 difference, None, "not comparable"))
                     continue
                 # The view has no arc to a forwarded clock's port, so its
                 # latency comes in as one figure for each side, without the
@@ -400,19 +444,19 @@ def main():
                 tolerance = args.tolerance + max([forwarded.get(bit, 0.0) for bit in ports] + [0.0])
                 verdict = "ok" if abs(difference) <= tolerance else "OFF"
                 misses += verdict != "ok"
-                rows.append((mode, view_corner, side, direction, group, signoff[key], view[key], difference, tolerance,
-                             verdict))
-            for key in sorted(set(view) - set(signoff)):
+                rows.append((mode, view_corner, side, direction, group, signoff.get(key), routed[key], view[key],
+                             difference, tolerance, verdict))
+            for key in sorted(set(view) - set(routed)):
                 side, direction, group = key
-                rows.append((mode, view_corner, side, direction, group, None, view[key], None, None,
+                rows.append((mode, view_corner, side, direction, group, None, None, view[key], None, None,
                              "view only"))
 
-    lines = [f"{'mode':6} {'corner':8} {'side':4} {'ports':7} {'group':18} {'sign-off':>10} {'view':>10} "
-             f"{'view - sign-off':>16} {'tolerance':>10}  verdict"]
-    for mode, corner, side, direction, group, signoff, view, difference, tolerance, verdict in rows:
+    lines = [f"{'mode':6} {'corner':8} {'side':4} {'ports':7} {'group':18} {'sign-off':>10} {'reference':>10} "
+             f"{'view':>10} {'view - ref.':>14} {'tolerance':>10}  verdict"]
+    for mode, corner, side, direction, group, signoff, routed, view, difference, tolerance, verdict in rows:
         text = lambda value: "" if value is None else f"{value:.1f}"
-        lines.append(f"{mode:6} {corner:8} {side:4} {direction:7} {group:18} {text(signoff):>10} {text(view):>10} "
-                     f"{text(difference):>16} {text(tolerance):>10}  {verdict}")
+        lines.append(f"{mode:6} {corner:8} {side:4} {direction:7} {group:18} {text(signoff):>10} {text(routed):>10} "
+                     f"{text(view):>10} {text(difference):>14} {text(tolerance):>10}  {verdict}")
     lines += [note for note in notes if note]
     lines.append(f"views against sign-off, tolerance {args.tolerance:g} ps: "
                  + ("every group within" if misses == 0 else f"{misses} groups beyond or missing"))
