@@ -94,9 +94,12 @@ define run-equivalence
 endef
 
 # pictures (the layout tool draws none)
+# Labels, highlights and rulers are refused in batch mode, so the picture is
+# drawn by the GUI, which needs no display with the offscreen platform.
 # $(1) script, $(2) log, then environment words
 define run-picture
-	$(3) QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit $(1) > $(2) 2>&1 \
+	mkdir -p $(dir $(2))
+	$(3) QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -exit -threads $(THREADS) $(1) > $(2) 2>&1 \
 	  || { tail -20 $(2); exit 1; }
 endef
 
