@@ -150,7 +150,7 @@ scan-shift-top: $(TOP_RESULTS)/6_final.gds
 	$(TOP_SCAN_SHIFT) --work $(TOP)/scan_shift_broken --broken
 
 picture-lane: $(LANE_RESULTS)/6_final.gds
-	$(call run-picture,flow/scripts/picture.tcl,$(LANE_REPORTS)/picture.log,DEF_FILE=$(LANE_RESULTS)/6_final.def LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" IMAGE=runs/tsc_lane_routed.png IMAGE_WIDTH=320)
+	$(call run-picture,flow/scripts/picture.tcl,$(LANE_REPORTS)/picture.log,DEF_FILE=$(LANE_RESULTS)/6_final.def LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" IMAGE=runs/tsc_lane_routed.png IMAGE_WIDTH=400)
 
 early-lane: $(LANE_RESULTS)/3_place.odb
 	signoff run signoff/tsc_lane.toml --early $(LANE_RESULTS)/3_place.def
@@ -196,7 +196,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-route.sha25
 	grep -v "^ " $(TOP_REPORTS)/routed_timing.txt | head -24
 
 picture-top: $(TOP_RESULTS)/6_final.gds
-	$(call run-picture,flow/scripts/picture.tcl,$(TOP_REPORTS)/picture.log,DEF_FILE=$(TOP_RESULTS)/6_final.def LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef" IMAGE=runs/sagunto_tsc_routed.png IMAGE_WIDTH=640)
+	$(call run-picture,flow/scripts/picture.tcl,$(TOP_REPORTS)/picture.log,DEF_FILE=$(TOP_RESULTS)/6_final.def LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef" IMAGE=runs/sagunto_tsc_routed.png IMAGE_WIDTH=1200)
 
 # the supply bumps of the top's sign-off configuration, checked against the
 # routed top
