@@ -226,3 +226,97 @@ The core skew figure now counts the SRAMs and the root's registers (runs
 section Core clock skew). The windows stay the top's target, and the row
 ``lane_clock_arrival`` stays open until the trunks aim at them and are
 trimmed on the routed wires.
+
+Trim on the routed wires
+------------------------
+
+On the top of commit 4db5909, built at eight threads, the trunk report met
+every target but the windows of the four ``core_clk`` pins and of the
+``rx_clk`` pins of ``u_lane2`` and ``u_lane3``. The core pins were 0.2 to
+2.0 ps early in functional mode and 2.4 to 4.2 ps in shift at the slow
+corner. The two rx pins were 12 to 18 ps early at the slow corner and 1 to
+5 ps at the fast corner. The stage ``5_5_clock_trim`` (flow README, section
+Lane clock trim) now trims them on the routed database after the threshold
+swap. It was run at four threads on that layout's ``5_4_vt_swap.odb``, and
+the finish and the trunk report after it.
+
+No added buffer is small enough for the core pins, which want about 10 ps.
+A ``BUFx12f``, the fastest, puts ``u_lane0/core_clk`` at 362.2 ps at the
+slow corner, past its window. The stage therefore took the leaves of the
+core pins from ``BUFx24`` to ``BUFx4`` (+10.0 to +10.7 ps foreseen at the
+slow corner, +2.6 to +3.2 ps at the fast) and put a ``BUFx12f`` beside each
+of the two rx pins (+26.4 and +27.2 ps, +14.1 and +14.5 ps). The slew at the core pins rose
+from 19 to 43 ps at the slow corner. On the routed wires the pins came
+within 2.9 ps of the foreseen arrival at the slow corner and within 2.0 ps
+at the fast corner.
+
+Midway arrival in ps, before and after, from the trunk report:
+
+==================  ============  ============  ============  ============
+pin                 func, SS      shift, SS     func, FF      shift, FF
+==================  ============  ============  ============  ============
+window              340-360       352-372       186-206       191-211
+u_lane0/core_clk    339.8  349.5  349.6  359.3  190.8  193.9  194.2  197.3
+u_lane1/core_clk    339.7  351.5  349.5  361.3  190.7  195.3  194.1  198.7
+u_lane2/core_clk    339.3  346.4  349.0  356.1  190.7  192.0  194.1  195.4
+u_lane3/core_clk    338.0  346.7  347.8  356.5  189.6  192.0  193.0  195.4
+window              340-360       352-372       178-198       183-203
+u_lane2/rx_clk      324.3  353.5  334.1  363.3  174.2  190.3  177.6  193.7
+u_lane3/rx_clk      328.2  357.1  337.9  366.9  176.9  192.6  180.3  196.0
+==================  ============  ============  ============  ============
+
+No other lane pin moved by more than 0.1 ps.
+
+======================================  ==============  ==============
+trunk report                            before          after
+======================================  ==============  ==============
+core_clk insertion (SS / FF)            518.1 / 283.9   521.1 / 286.4
+core_clk skew, both levels (SS / FF)    55.4 / 42.4     58.5 / 45.0
+lane pins in their windows (SS / FF)    28 / 36 of 40   40 / 40 of 40
+targets missed (SS / FF)                12 / 4          0 / 0
+======================================  ==============  ==============
+
+The latest register is now behind the rx pins (``lanes_rx_clk``, 521.1 ps),
+which accounts for the rise in insertion and skew.
+
+=====================  ===================  ===================
+flow's slack (ps)      setup                hold
+=====================  ===================  ===================
+func, SS               +20.06 / +20.06      +36.69 / +36.69
+func, FF               +241.66 / +236.98    +13.76 / +13.76
+shift, SS              +4551.40 / +4551.40  -8.95 / -8.94
+shift, FF              +4763.74 / +4763.74  -0.84 / -0.83
+=====================  ===================  ===================
+
+Before and after the trim, from ``5_5_clock_trim.txt``; the final report's
+``routed_timing.txt`` reads +20.06 and +13.76 ps as before. The shift hold
+misses were there before the trim. On the paths through the lane ports the
+trim moved setup into the lanes at the slow corner from +22.3 to +31.1 ps,
+hold into the lanes at the fast corner from +33.4 to +30.4 ps, and setup
+out of the lanes from +30.8 to +30.4 ps. The worst paths of the top are
+inside it and did not move, so no hold was repaired.
+
+The stage took 194 s, most of it in the trials, about 20 for each of the
+six pins. The incremental route of the ten changed nets ended clean, with no
+antenna fault. Against the final DEF before the trim, it also moved the
+wires of 53 other nets near the pins, six of them clock nets, among them
+the ``shadow_clk`` nets and the ``rx_clk`` nets of ``u_lane0`` and
+``u_lane1``. A second run gave the same database. A copy of the windows with the
+slow functional ``core_clk`` nominal at 500 ps made it put a ``BUFx4`` at
+each core pin and stop:
+
+.. code-block:: text
+
+   u_lane0/core_clk    339.8 >  379.7 ... insert BUFx4_ASAP7_75t_R, out of its window
+   func slow: the trim made a setup miss
+   shift fast: the trim made a hold miss
+   [ERROR FLW-0946] clock trim: a lane pin out of its window or a new miss
+
+There the added 39 ps cost functional setup 22 ps at the slow corner
+(-2.04 ps) and shift hold 4.7 ps at the fast corner.
+
+Not checked: sign-off and flat timing were not run on the trimmed top, and
+``make route-top`` was not run from a clean build with the stage in it. The
+trunk report counts a fixed latency inside a lane behind each pin, so it
+does not see what the steeper slew at the core pins adds inside the lane.
+The functional hold repair of the stage has not run.
