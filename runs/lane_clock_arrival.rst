@@ -227,16 +227,16 @@ section Core clock skew). The windows stay the top's target, and the row
 ``lane_clock_arrival`` stays open until the trunks aim at them and are
 trimmed on the routed wires.
 
-Trim on the routed wires
-------------------------
+Trim on the routed wires, a fourth attempt
+------------------------------------------
 
-On the top of commit 4db5909, built at eight threads, the trunk report met
-every target but the windows of the four ``core_clk`` pins and of the
+On the top built by ``make signoff`` of commit 7800798, at eight threads, the
+trunk report met every target but the windows of the four ``core_clk`` pins and of the
 ``rx_clk`` pins of ``u_lane2`` and ``u_lane3``. The core pins were 0.2 to
 2.0 ps early in functional mode and 2.4 to 4.2 ps in shift at the slow
 corner. The two rx pins were 12 to 18 ps early at the slow corner and 1 to
-5 ps at the fast corner. The stage ``5_5_clock_trim`` (flow README, section
-Lane clock trim) now trims them on the routed database after the threshold
+5 ps at the fast corner. A stage ``5_5_clock_trim`` (``flow/scripts/clock_trim.tcl`` of commit
+f5ab12d) trimmed them on the routed database after the threshold
 swap. It was run at four threads on that layout's ``5_4_vt_swap.odb``, and
 the finish and the trunk report after it.
 
@@ -315,8 +315,32 @@ each core pin and stop:
 There the added 39 ps cost functional setup 22 ps at the slow corner
 (-2.04 ps) and shift hold 4.7 ps at the fast corner.
 
-Not checked: sign-off and flat timing were not run on the trimmed top, and
-``make route-top`` was not run from a clean build with the stage in it. The
-trunk report counts a fixed latency inside a lane behind each pin, so it
-does not see what the steeper slew at the core pins adds inside the lane.
-The functional hold repair of the stage has not run.
+In ``make signoff`` of commit f5ab12d, with the stage in ``make
+route-top``, from a clean clone at eight threads, the stage made the same
+six trims and both levels ended in SIGNOFF PASS (the top at +24.0 ps of
+setup and +8.2 ps of hold, against +10.2 ps without the trim). The trunk
+report met every target at both corners. Flat timing, however, failed at
+the fast corner in functional mode:
+
+.. code-block:: text
+
+   hold   WNS     -5.0 ps   TNS       -8.1 ps
+     min      -5.0  u_lane1/u_stage3.shadow[0][75]$_SDFFE_PP0P_/QN -> u_lane1/u_stage3.active[0][75]$_DFFE_PP_/D
+     min      -1.5  u_lane1/u_stage1.shadow[1][70]$_SDFFE_PP1P_/QN -> u_lane1/u_stage1.active[1][70]$_DFFE_PP_/D
+     min      -1.2  u_lane1/u_stage2.shadow[0][110]$_SDFFE_PP0P_/QN -> u_lane1/u_stage2.active[0][110]$_DFFE_PP_/D
+     min      -0.5  u_lane2/u_stage3.shadow[0][75]$_SDFFE_PP0P_/QN -> u_lane2/u_stage3.active[0][75]$_DFFE_PP_/D
+
+The same paths held +0.7, +4.2, +4.4 and +1.3 ps without the trim. They
+launch on the lane's ``shadow_clk`` pin and capture on its ``core_clk`` pin.
+In lane 1 at the fast corner ``shadow_clk`` arrives at 184.3 ps, and the
+trim took ``core_clk`` from 190.7 to 195.3 ps, with the slower edge of the
+smaller leaf on top. The windows allow it, since their nominal arrivals
+differ from pin to pin (at the fast corner 196 ps for ``core_clk`` and
+181 ps for ``shadow_clk``), while the lane is closed with its pins at one
+arrival. A trim that only follows the windows can therefore take hold
+margin from the lane's paths between pins, and the stage cannot see them.
+
+The stage was taken out of the flow again, and the release is built
+without it. It would need to hold each lane's pins to one another as well
+as to the windows, for example by trimming ``shadow_clk`` with
+``core_clk``, and flat timing would have to pass on the result.
