@@ -11,8 +11,9 @@ east. The chip places one copy for each converter.
 The ports, registers and reset behaviour are defined in the Sagunto-TSC
 interface, and the design's sizes and budgets in the Sagunto-TSC
 specification. This manual adds what the chip needs to place, supply,
-connect, clock and test the macro. Figures come from the layouts of run
-``base`` at commit 8fd6799 unless another run is named.
+connect, clock and test the macro. Figures come from the release layouts,
+built by ``make signoff`` at commit 7800798 (Sagunto-TSC release 1.0), unless
+another run is named.
 
 Views
 -----
@@ -44,9 +45,12 @@ inputs' driving cell. Their arcs carry no derate, although the constraints
 that they were written from set one, so the chip applies the
 specification's derates to them (5% early and late), as the comparison with
 sign-off does. The views cannot credit a common clock path between a port's
-reference and the registers behind it, which left the AXI inputs up to
-71 ps more pessimistic than sign-off at the slow corner in the views check.
-They have no arc to ``cfg_clk_out`` (section Configuration clock and AXI).
+reference and the registers behind it, which leaves the AXI inputs up to
+70.6 ps more pessimistic than the routed top at the slow corner in the views
+check. The pass-through ports read 20.4 ps (``dac_out``, ``func``) and
+27.1 ps (``dac_in``, ``shift``) more pessimistic there, beyond the check's
+20 ps, which is open (``views_check`` in the pending list). They have no arc
+to ``cfg_clk_out`` (section Configuration clock and AXI).
 
 Pins
 ----
@@ -108,19 +112,19 @@ the levels, because a lane cell is fed through both grids:
 =====  =====  =============  ================================================
 level  share  at 0.63 V      figure
 =====  =====  =============  ================================================
-lane   0.3%   1.9 mV         0.12%, the lane's last whole sign-off (commit
-                             2b8eb86)
-top    1.7%   10.7 mV        within the share on layout 10, the top's last
-                             whole sign-off; 1.15% on the worse rail on
-                             layout 9 (runs section First routing)
+lane   0.3%   1.9 mV         0.127% (VDD) and 0.122% (VSS), the lane's
+                             sign-off in the release
+top    1.7%   10.7 mV        1.103% (VDD) and 1.081% (VSS), the top's
+                             sign-off in the release, an estimate (section
+                             Estimates)
 =====  =====  =============  ================================================
 
 The limit holds from the bump to the cell, so the package and the bumps
 themselves are the chip's. The ten SRAMs draw an estimated 32.5 mW (five
 ``fakeram_256x64`` at 4.0 mW and five ``fakeram7_256x32`` at 2.5 mW), and
 each capture pair stands on a VDD bump column. Sign-off's power figures are
-98.6 mW for the top and 11.9 mW for the lane (``runs/signoff.csv``, the
-last whole run of each level).
+97.5 mW for the top, which counts each lane at 11.56 mW, and 11.56 mW for the
+lane (``runs/signoff.csv``, the sign-off runs of the release).
 
 Converter
 ---------
@@ -165,10 +169,12 @@ The least lengths are those that the same check pulses. A configuration reset th
 core reset is held inside the macro until four ``cfg_clk`` edges after the
 divider starts, so both may be released together at power-up.
 
-The raw resets are bounded, not timed: at most 1.0 ns from the pin to each
-first synchronizer stage, and no hold check. The top's sign-off slack run on
-these layouts misses that bound by 136 ps at the slow corner, which is open
-(``signoff/pending``).
+The raw resets are bounded, not timed, in ``func``: each may change up to
+0.5 ns after the edge at its clock pin, and the path from the pin to each
+first synchronizer stage is bounded to 1.0 ns without clock latency, with no
+hold check. The release's sign-off meets the bound with 199.0 ps to spare
+at the slow corner. In ``shift`` they are timed against ``scan_clk`` like
+every other input, and hold there is met with 39.9 ps at the fast corner.
 
 Clocks
 ------
@@ -194,13 +200,14 @@ therefore be clocked at about that arrival:
 =============  ==============  ==============  ==============
 clock          slow            typical         fast
 =============  ==============  ==============  ==============
-``core_clk``   434.9-512.4 ps  305.3-357.4 ps  231.7-269.6 ps
-``tx_clk``     273.8-317.2 ps  198.6-229.5 ps  156.1-180.0 ps
-``scan_clk``   455.1-533.7 ps                  243.3-281.9 ps
+``core_clk``   453.7-532.4 ps  317.5-369.0 ps  239.5-277.7 ps
+``tx_clk``     281.5-324.9 ps  202.7-233.7 ps  159.2-182.8 ps
+``scan_clk``   433.7-499.9 ps  304.4-349.8 ps  226.7-263.0 ps
 =============  ==============  ==============  ==============
 
 The figures are the early and late arrival at the reference register of the
-delivered constraints, in ``func`` and for ``scan_clk`` in ``shift``.
+delivered constraints, in ``func`` and for ``scan_clk`` in ``shift``, as
+``make views`` read them on the release layouts.
 
 Arrival windows at the clock pins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -213,9 +220,11 @@ specification, section Lane clock pins, and ``make trunk-report`` checks
 the routed top against them at both corners and in both modes. The lane
 itself is closed with its five clock pins at one arrival, because closing
 it against the windows failed (run record Lane clock-pin arrival). The
-top's trunk does not yet hold every window, so this item is open in the
-pending list (``lane_clock_arrival``), and the flat timing of both levels
-is the check that covers the lanes inside the top.
+top's trunk misses 12 of the 40 windows at the slow corner and 4 at the fast
+corner, by up to 18 ps, and a trim of the routed pins into the windows cost
+hold between the pins of one lane, so this item is open in the pending list
+(``lane_clock_arrival``). The flat timing of both levels, which passes, is
+the check that covers the lanes inside the top.
 
 In test mode every lane pin carries ``scan_clk`` from the core root, the
 converter pins through their muxes from a branch that follows the lane's
@@ -239,7 +248,7 @@ to late, is:
 ========  ==============  ==============  ==============
 mode      slow            typical         fast
 ========  ==============  ==============  ==============
-``func``  446.6-523.7 ps  311.0-362.5 ps  234.6-272.1 ps
+``func``  483.4-564.0 ps  336.9-391.3 ps  254.1-294.4 ps
 ========  ==============  ==============  ==============
 
 Data path

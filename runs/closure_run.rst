@@ -7,6 +7,38 @@ branches, frozen outline). Each run is ``make signoff
 SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_CORES=8`` from a fresh clone with
 an empty ``build/``, unless said otherwise.
 
+One call
+--------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_CORES=8`` ran from
+a fresh clone with an empty ``build/`` twice more, on 2026-12-20:
+
+=========  ============  =====================================================
+commit     run (UTC)     outcome
+=========  ============  =====================================================
+7800798    20:12-22:54   ``SIGNOFF PASS tsc_lane: 27 passed`` and
+                         ``SIGNOFF PASS sagunto_tsc: 29 passed``; every
+                         project check passed but ``make trunk-report``,
+                         which missed 12 lane clock pin windows at the slow
+                         corner and 4 at the fast one; the target failed on
+                         that alone
+f5ab12d    21:22-23:56   the clock trim stage in the top's flow: both levels
+                         in SIGNOFF PASS (top hold +8.2 ps) and the trunk
+                         report met every window, but flat timing missed
+                         functional hold at the fast corner by 5.0 ps inside
+                         lane 1; stopped during the shift sessions of flat
+                         timing, and the stage taken out (run record Lane
+                         clock-pin arrival)
+=========  ============  =====================================================
+
+Both runs built the same lane, with the same figures as the lane of commit
+b51da9e, and the run of 7800798 built the same top as the layout of commit
+83f9679: every figure that it wrote to ``runs/signoff.csv`` equals the one
+recorded before, and the project's checks gave the same figures (below).
+The top's ``lock`` check now ran against the locked copy and passed, so
+the top counts 29 checks passed against 28 before. Release 1.0 is made from
+the layouts of 7800798 (Sagunto-TSC release 1.0).
+
 Runs
 ----
 

@@ -4,7 +4,10 @@ Known risks
 The specification names four risks of the design. Each is judged here on
 the layouts of the closing runs: the lane of commit b51da9e and the top of
 commit 83f9679 (runs section Closing runs), with the trunk report, the flat
-timing of both levels and the sign-off runs of those layouts.
+timing of both levels and the sign-off runs of those layouts. ``make
+signoff`` of commit 7800798, the run of release 1.0, built the same two
+layouts again, and its sign-off runs and project checks gave the same
+figures, so every report line below holds for the release.
 
 Gate enables launched late
 --------------------------

@@ -23,3 +23,5 @@ int2,sagunto_tsc,gds,20.22,0,13.49,0,0,,adc scan branches from each lane's core 
 final,tsc_lane,gds,38.60,0,16.08,0,0,4626,frozen outline; synthesis at high effort: 57.5% at the floorplan; 9.5% slvt; whole sign-off PASS (commit b51da9e)
 final,sagunto_tsc,gds,-146.54,-1888.47,13.76,0,0,,scan inputs delayed by buffers that the hook put at the lanes' origin; its sign-off stopped
 final-2,sagunto_tsc,gds,20.04,0,13.76,0,0,,hook buffers at the pin; tdd_rx_en among the delayed inputs (commit c5679d4)
+release,sagunto_tsc,gds,20.06,0,13.76,0,0,,make signoff of commit 7800798 from a clean clone: the layout of commit 83f9679 again; whole sign-off PASS; lane pin windows missed (16)
+trim,sagunto_tsc,gds,20.06,0,13.76,0,0,,clock trim stage (commit f5ab12d): every lane pin window met; flat hold -5.0 ps inside lane 1 at the fast corner; stage taken out

@@ -3,9 +3,11 @@ Hand-off views
 
 ``make views`` writes the views of both levels from the routed databases of
 run ``base`` into ``build/views/LEVEL/`` and then times the top's timing views
-against sign-off's port timing (``make views-check``). The figures below come
-from the layouts of commit 8fd6799 and from the top's ``signoff run
-signoff/sagunto_tsc.toml --only slack`` on the same layouts.
+against sign-off's port timing (``make views-check``). The table under
+Comparison comes from the layouts of commit 8fd6799 and the top's ``signoff
+run signoff/sagunto_tsc.toml --only slack`` on them, before the inputs were
+held to the routed session. Section Closing layouts gives the figures of the
+release layouts (``make signoff`` of commit 7800798).
 
 Comparison
 ----------
@@ -22,8 +24,20 @@ The AXI paths are given the two core cycles of ``cfg_clk``, since the view
 relates every register to the ``core_clk`` pin.
 
 The worst setup and hold slack of each port group, inputs and outputs apart,
-is then compared with the worst that sign-off lists for the same group
-(paths that start at an input port or end at an output port). The tolerance
+is then compared with the routed top's worst for the same group. For
+outputs that is the worst that sign-off lists, since every output port is an
+endpoint and sign-off lists the worst path of every endpoint. For inputs it
+is not: an input whose paths are nowhere the worst at their registers is
+missing from sign-off's lists, while the view's arc on that input carries
+its worst path. The inputs are therefore held to a session on the routed top
+(``flow/scripts/port_slacks.tcl``) that times the worst path from every port
+with sign-off's constraints and parasitics. That session is tied to
+sign-off: every input path that both list must agree within the tolerance,
+and no input group may read better than sign-off's own worst by more than
+it. Its outputs are not used, since it gives an output budget counted from a
+reference register no common path credit against the launching register
+(68.6 ps on ``scan_out[19]`` at the slow corner, on setup and hold alike).
+The tolerance
 is 20 ps. It covers the two extractions (sign-off's own and the layout
 tool's, about 3 ps apart at a reference register) and a derate that falls on
 a whole arc rather than on its clock and data parts. Groups against the
@@ -99,18 +113,45 @@ constraints. The lane has no shift timing view.
 Closing layouts
 ---------------
 
-``make views`` on the closing layouts (the lane of commit b51da9e, the top
-of commit 83f9679, against that top's whole sign-off run) fails on five
-groups, all with the view more pessimistic than sign-off::
+On the closing layouts of the earlier comparison, the AXI inputs read 80 to
+163 ps more pessimistic in the view than sign-off. The worst AXI input of
+the view at the slow corner was ``s_axi_rready`` (207.6 ps), which sign-off
+does not list: at each of its registers another path is worse (at
+``u_axi.s_axi_rdata[25]``, ``u_clock_reset.cfg_rst_n`` at 190.8 ps), and the
+group's figure there came from ``s_axi_bready`` (370.6 ps). On the routed top
+``s_axi_rready`` has 278.2 ps, so the view stands 70.6 ps under it, within
+the forwarded clock's spread. The comparison now takes the inputs from the
+routed session, as described above.
 
-    func   slow     max  input   axi                     370.6      207.6           -163.0      100.6  OFF
-    func   typical  max  input   axi                     570.0      462.0           -108.0       74.4  OFF
-    func   fast     max  input   axi                     677.9      598.0            -79.9       60.2  OFF
-    func   slow     max  output  pass-through            143.5      123.1            -20.4       20.0  OFF
-    shift  slow     max  input   pass-through           5436.2     5409.5            -26.8       20.0  OFF
+``make views`` on the release layouts, after ``make signoff`` of commit
+7800798 and on its sign-off outputs, ends with::
 
-The AXI inputs and the pass-through now carry the fill stage's delay
-buffers for shift hold, and the AXI group's gap grew from 70.5 to 163 ps.
-The cause was not traced in this work; the views are pessimistic, not
-optimistic, in every group that fails. Every other group is within its
-tolerance.
+    func   slow     max  input   axi                     370.6      278.2      207.6          -70.6      100.6  ok
+    func   slow     max  output  pass-through            143.5      143.5      123.1          -20.4       20.0  OFF
+    shift  slow     max  input   pass-through           5436.2     5436.6     5409.5          -27.1       20.0  OFF
+    func slow: 772 input paths listed by sign-off and by the routed level's session, at most 18.4 ps apart: ok
+    views against sign-off, tolerance 20 ps: 2 groups beyond or missing
+
+The columns are sign-off's worst, the routed top's worst (sign-off's for
+outputs), the view's, and the view less the routed top. Every other group of
+both modes at the three corners lies within its tolerance, and the routed
+session agrees with sign-off's lists within 18.4 ps in every mode and
+corner. Since the comparison stops at its first failure, the bad input
+was not run there; on the same layout as built for commit 83f9679, with the
+fast view handed over as the slow one, it fails with 31 groups off. The
+trial layout of commit f5ab12d (run record Lane clock-pin arrival) gave the
+same two groups off, by the same amounts.
+
+The two pass-through groups remain, both with the view the more
+pessimistic. The worst is ``dac_in[156]`` in ``shift`` at the slow corner:
+5440.2 ps on the routed top and 5409.5 ps in the view. Its view has a
+setup arc to ``scan_clk`` of 47.5 ps at the least slews, while the routed
+path's data delay less its capture latency at ``first_stage[156]``, with
+the same derates, comes to about 50 ps less. The arc was written in a
+session where ``scan_clk`` and ``dac_in`` take ideal edges, and the capture
+clock there reaches ``first_stage[156]`` through ``u_mux_tx`` 253 ps after
+the pin, against 281 ps in sign-off's reading with the ports' driving
+cells. That difference accounts for about half of the gap; the rest was not
+traced. Removing every derate from both sides left the view 26 to 54 ps
+under the routed top on these inputs, so the derates do not cause it. The
+item stays open as ``views_check``.
