@@ -1,0 +1,61 @@
+Release runs
+============
+
+Excerpts of the logs of release 1.0 (Sagunto-TSC release 1.0). The layouts
+and sign-off outputs are those of ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8 SIGNOFF_CORES=8`` of commit 7800798, run from a clean clone from
+20:12 to 22:54 UTC on 2026-12-20.
+
+``make signoff``
+----------------
+
+.. code-block:: text
+
+   sign-off started 2026-12-20 20:12:46 UTC
+   SIGNOFF PASS tsc_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sagunto_tsc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SCAN SHIFT PASS: 4 chains
+   SCAN SHIFT PASS: 20 chains
+   trunk report, slow corner: 12 targets missed
+   project check trunk-report: FAIL
+   timing result: PASS          (func slow, func fast, shift slow, shift fast)
+   clock result: PASS           (slow, fast)
+   reset broken: fails as it must
+   slvt share 9.5% (at most 32%): PASS
+   slvt share 0.5% (at most 32%): PASS
+   sign-off ended 2026-12-20 22:54:13 UTC
+
+The trunk report's misses are the lane clock pin windows (``signoff/pending``,
+``lane_clock_arrival``).
+
+``signoff run signoff/tsc_lane.toml --release -j 5``
+----------------------------------------------------
+
+From 23:57:04 to 00:29:33 UTC:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 508 s
+   PASS  drc          3 of 3 items passed, 1766 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... die_area_um2=8050 core_area_um2=7638.2 cell_area_um2=4626.2 power_mw=11.555 period_ns=1 setup_slack_ns=0.048912 hold_slack_ns=0.016067 ...
+   SIGNOFF PASS tsc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``signoff run signoff/sagunto_tsc.toml --release -j 8``
+-------------------------------------------------------
+
+From 23:57:04 to 00:46:07 UTC:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 228 s
+   PASS  mutants      2 of 2 items passed, 2029 s
+   PASS  drc          3 of 3 items passed, 2935 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... die_area_um2=76701 core_area_um2=75293 cell_area_um2=3261.9 power_mw=97.515 period_ns=1 setup_slack_ns=0.023962 hold_slack_ns=0.010238 ...
+   SIGNOFF PASS sagunto_tsc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
