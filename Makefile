@@ -264,7 +264,7 @@ views-top: $(TOP_RESULTS)/6_final.gds $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts
 # as sign-off read them, against sign-off's port timing of the same layout.
 # Sign-off's reference registers are timed on the routed top first, since the
 # views' clock pins are ideal. The fast view handed over as the slow one must
-# fail.
+# fail, and is tried first, so that a miss of the views does not skip it.
 VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/sagunto_tsc
 VIEWS_TOLERANCE := 20
 VIEWS_CHECK := $(VIEWS)/sagunto_tsc/check
@@ -287,8 +287,6 @@ views-check:
 	rm -rf $(VIEWS_CHECK)/signoff $(VIEWS_CHECK)/routed && mkdir -p $(VIEWS_CHECK)/signoff $(VIEWS_CHECK)/routed
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call SIGNOFF_ARRIVALS,$(corner),$(mode));))
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call PORT_SLACKS,$(corner),$(mode));))
-	$(COMPARE_VIEWS) --views $(VIEWS)/sagunto_tsc --work $(VIEWS_CHECK)/compare --report $(VIEWS_CHECK)/compare.txt \
-	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(call view-code,$(corner)) $(call corner-libs,$(call view-code,$(corner))))
 	rm -rf $(VIEWS)/broken && mkdir -p $(VIEWS)/broken/check
 	cp $(VIEWS)/sagunto_tsc/sagunto_tsc.v $(VIEWS)/sagunto_tsc/sagunto_tsc_func_slow.sdc $(VIEWS)/broken/
 	cp $(VIEWS_CHECK)/func_slow.arrivals $(VIEWS)/broken/check/
@@ -300,6 +298,8 @@ views-check:
 	fi
 	grep "^views against sign-off" $(VIEWS)/broken/check/compare.txt | grep -v "every group within"
 	echo "views check: the fast view as the slow one fails as it must"
+	$(COMPARE_VIEWS) --views $(VIEWS)/sagunto_tsc --work $(VIEWS_CHECK)/compare --report $(VIEWS_CHECK)/compare.txt \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(call view-code,$(corner)) $(call corner-libs,$(call view-code,$(corner))))
 
 # trunk plan: the gates, the trunk's branches with their buffers, and the
 # latency at each gate and branch end, read from the routed top at the slow

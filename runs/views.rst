@@ -136,9 +136,12 @@ The columns are sign-off's worst, the routed top's worst (sign-off's for
 outputs), the view's, and the view less the routed top. Every other group of
 both modes at the three corners lies within its tolerance, and the routed
 session agrees with sign-off's lists within 18.4 ps in every mode and
-corner. Since the comparison stops at its first failure, the bad input
-was not run there; on the same layout as built for commit 83f9679, with the
-fast view handed over as the slow one, it fails with 31 groups off. The
+corner. The bad input, the fast view handed over as the slow one, now runs
+ahead of the comparison, so that a miss of the views cannot skip it; on the
+release layouts it fails with 31 groups off::
+
+    views against sign-off, tolerance 20 ps: 31 groups beyond or missing
+    views check: the fast view as the slow one fails as it must The
 trial layout of commit f5ab12d (run record Lane clock-pin arrival) gave the
 same two groups off, by the same amounts.
 
