@@ -141,9 +141,10 @@ ahead of the comparison, so that a miss of the views cannot skip it; on the
 release layouts it fails with 31 groups off::
 
     views against sign-off, tolerance 20 ps: 31 groups beyond or missing
-    views check: the fast view as the slow one fails as it must The
-trial layout of commit f5ab12d (run record Lane clock-pin arrival) gave the
-same two groups off, by the same amounts.
+    views check: the fast view as the slow one fails as it must
+
+The trial layout of commit f5ab12d (run record Lane clock-pin arrival) gave
+the same two groups off, by the same amounts.
 
 The two pass-through groups remain, both with the view the more
 pessimistic. The worst is ``dac_in[156]`` in ``shift`` at the slow corner:
