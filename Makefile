@@ -230,10 +230,17 @@ view-sdc = constraints/$(1)$(if $(filter shift,$(2)),.shift).sdc
 LANE_VIEW_LIBS = $(call corner-libs,$(call view-code,$(1)))
 TOP_VIEW_LIBS = $(call corner-libs,$(call view-code,$(1))) $(SRAM_LIBS) $(LANE_ABSTRACT)/tsc_lane_$(1).lib
 
-# $(1) level, $(2) results, $(3) corner, $(4) mode, $(5) libraries, $(6) constraints for a timing view
+# The top's views are written from sign-off's parasitics of the same layout,
+# so make signoff comes first. The lane's views keep the layout tool's own
+# extraction, which its timing view of abstract-lane was written from.
+VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/sagunto_tsc
+signoff-spef = $(VIEWS_SIGNOFF)/parasitics/$(call view-code,$(1)).spef
+
+# $(1) level, $(2) results, $(3) corner, $(4) mode, $(5) libraries, $(6) constraints for a timing view,
+# $(7) sign-off's parasitics, or none for the layout tool's extraction
 WRITE_VIEW = $(call run-layout-script,flow/scripts/write_views.tcl,$(VIEWS)/$(1)/check/$(4)_$(3).log, \
   RESULTS_DIR=$(2) VIEWS_DIR=$(VIEWS)/$(1) DESIGN=$(1) VIEW=$(3) MODE=$(4) LIB_FILES="$(5)" \
-  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MODEL_SDC=$(6))
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MODEL_SDC=$(6) SPEF=$(7))
 # $(1) level, $(2) results, $(3) corner, $(4) mode, $(5) libraries
 WRITE_CONSTRAINTS = $(call run-layout-script,flow/scripts/write_constraints.tcl,$(VIEWS)/$(1)/check/$(4)_$(3)_sdc.log, \
   RESULTS_DIR=$(2) SPEF=$(VIEWS)/$(1)/$(1)_$(3).spef SDC=$(call view-sdc,$(1),$(4)) \
@@ -256,7 +263,7 @@ views-top: $(TOP_RESULTS)/6_final.gds $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts
 	rm -rf $(VIEWS)/sagunto_tsc && mkdir -p $(VIEWS)/sagunto_tsc/check
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/sagunto_tsc/sagunto_tsc.gds
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/sagunto_tsc/sagunto_tsc.v
-	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_VIEW,sagunto_tsc,$(TOP_RESULTS),$(corner),$(mode),$(call TOP_VIEW_LIBS,$(corner)),$(call view-sdc,sagunto_tsc,$(mode)));))
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_VIEW,sagunto_tsc,$(TOP_RESULTS),$(corner),$(mode),$(call TOP_VIEW_LIBS,$(corner)),$(call view-sdc,sagunto_tsc,$(mode)),$(call signoff-spef,$(corner)));))
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_CONSTRAINTS,sagunto_tsc,$(TOP_RESULTS),$(corner),$(mode),$(call TOP_VIEW_LIBS,$(corner)));))
 	ls $(VIEWS)/sagunto_tsc
 
@@ -265,21 +272,20 @@ views-top: $(TOP_RESULTS)/6_final.gds $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts
 # Sign-off's reference registers are timed on the routed top first, since the
 # views' clock pins are ideal. The fast view handed over as the slow one must
 # fail, and is tried first, so that a miss of the views does not skip it.
-VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/sagunto_tsc
 VIEWS_TOLERANCE := 20
 VIEWS_CHECK := $(VIEWS)/sagunto_tsc/check
 COMPARE_VIEWS = $(PYTHON) scripts/compare_views.py --design sagunto_tsc --sta $(FLAT_STA) \
   --signoff $(VIEWS_SIGNOFF)/timing --arrivals $(VIEWS_CHECK)/signoff --tolerance $(VIEWS_TOLERANCE) \
   --reference $(VIEWS_CHECK)/routed
 SIGNOFF_ARRIVALS = $(call run-layout-script,flow/scripts/write_constraints.tcl,$(VIEWS_CHECK)/signoff/$(2)_$(1).log, \
-  RESULTS_DIR=$(TOP_RESULTS) SPEF=$(VIEWS)/sagunto_tsc/sagunto_tsc_$(1).spef SDC=$(call view-sdc,sagunto_tsc,$(2)) \
+  RESULTS_DIR=$(TOP_RESULTS) SPEF=$(call signoff-spef,$(1)) SDC=$(call view-sdc,sagunto_tsc,$(2)) \
   OUTPUT=$(VIEWS_CHECK)/signoff/$(2)_$(1).sdc ARRIVALS=$(VIEWS_CHECK)/signoff/$(2)_$(1).arrivals \
   REFERENCES=$(VIEWS_SIGNOFF)/timing/$(2)/$(call view-code,$(1))/effective.sdc LIB_FILES="$(call TOP_VIEW_LIBS,$(1))")
 
 # every port's worst path on the routed top, with sign-off's constraints and
 # parasitics, since sign-off lists only each endpoint's worst path
 PORT_SLACKS = $(call run-layout-script,flow/scripts/port_slacks.tcl,$(VIEWS_CHECK)/routed/$(2)_$(1).log, \
-  RESULTS_DIR=$(TOP_RESULTS) SPEF=$(VIEWS_SIGNOFF)/parasitics/$(call view-code,$(1)).spef \
+  RESULTS_DIR=$(TOP_RESULTS) SPEF=$(call signoff-spef,$(1)) \
   SDC=$(VIEWS_SIGNOFF)/timing/$(2)/$(call view-code,$(1))/effective.sdc \
   OUTPUT=$(VIEWS_CHECK)/routed/$(2)_$(1).slacks LIB_FILES="$(call TOP_VIEW_LIBS,$(1))")
 

@@ -46,11 +46,13 @@ that they were written from set one, so the chip applies the
 specification's derates to them (5% early and late), as the comparison with
 sign-off does. The views cannot credit a common clock path between a port's
 reference and the registers behind it, which leaves the AXI inputs up to
-70.6 ps more pessimistic than the routed top at the slow corner in the views
-check. The pass-through ports read 20.4 ps (``dac_out``, ``func``) and
-27.1 ps (``dac_in``, ``shift``) more pessimistic there, beyond the check's
-20 ps, which is open (``views_check`` in the pending list). They have no arc
-to ``cfg_clk_out`` (section Configuration clock and AXI).
+65.5 ps more pessimistic than the routed top at the slow corner in the views
+check. They have no arc to ``cfg_clk_out`` (section Configuration clock and
+AXI). The top's views and SPEF files carry sign-off's extraction. The
+``tx_clk`` pin holds 31.3 fF of wire that the view lumps at the pin, so a
+driver at that pin sees one load, and the pass-through ports read up to
+16.8 ps apart from the routed top in ``func`` at the slow corner (run record
+Hand-off views).
 
 Pins
 ----

@@ -3,11 +3,11 @@ Hand-off views
 
 ``make views`` writes the views of both levels from the routed databases of
 run ``base`` into ``build/views/LEVEL/`` and then times the top's timing views
-against sign-off's port timing (``make views-check``). The table under
-Comparison comes from the layouts of commit 8fd6799 and the top's ``signoff
-run signoff/sagunto_tsc.toml --only slack`` on them, before the inputs were
-held to the routed session. Section Closing layouts gives the figures of the
-release layouts (``make signoff`` of commit 7800798).
+against sign-off's port timing (``make views-check``). The top's views are
+written from sign-off's parasitics of the same layout, so ``make signoff``
+must come first. Every figure of this record comes from the release layouts
+(``make signoff`` of commit 7800798) and their sign-off outputs, unless
+another run is named.
 
 Comparison
 ----------
@@ -16,10 +16,10 @@ Each timing view of the top is instantiated alone in a wrapper and timed in
 a timer session of its own for each mode and corner, with the constraints as
 sign-off read them (``timing/MODE/CORNER/effective.sdc``). The view's clock
 pins are ideal, so every port budget that counts from a reference register
-gets that register's arrival on the routed top instead, late for setup and
-early for hold, as the sign-off timer takes it. A delay against the
-forwarded ``cfg_clk_out`` gets the clock's arrival at its port in the same
-way. The design's 5% derates are applied to the view, whose arcs carry none.
+gets that register's arrival on the routed top instead, timed with sign-off's
+parasitics, late for setup and early for hold, as the sign-off timer takes
+it. A delay against the forwarded ``cfg_clk_out`` gets the clock's arrival
+at its port in the same way. The design's 5% derates are applied to the view, whose arcs carry none.
 The AXI paths are given the two core cycles of ``cfg_clk``, since the view
 relates every register to the ``core_clk`` pin.
 
@@ -37,35 +37,36 @@ and no input group may read better than sign-off's own worst by more than
 it. Its outputs are not used, since it gives an output budget counted from a
 reference register no common path credit against the launching register
 (68.6 ps on ``scan_out[19]`` at the slow corner, on setup and hold alike).
-The tolerance
-is 20 ps. It covers the two extractions (sign-off's own and the layout
-tool's, about 3 ps apart at a reference register) and a derate that falls on
-a whole arc rather than on its clock and data parts. Groups against the
-forwarded clock get the early to late spread of that clock at its port on
-top (77 ps at the slow corner), because the view has no arc to
+The tolerance is 20 ps. It covers a derate that falls on a whole arc rather than on its
+clock and data parts, and the driving cell's delay into a clock pin whose
+wire the view holds as one lumped load (section Closing layouts). Groups
+against the forwarded clock get the early to late spread of that clock at
+its port on top (81 ps at the slow corner), because the view has no arc to
 ``cfg_clk_out`` and so cannot take the common path credit that sign-off
 gives between that clock and the configuration registers.
 
 ========  =======  ==================  ===================  =================
 mode      corner   pin-timed groups    reference groups     AXI
 ========  =======  ==================  ===================  =================
-func      slow     0.8 ps              -9.9 ps              -70.5 ps (97.1)
-func      typical  0.5 ps              -8.8 ps              -45.4 ps (71.6)
-func      fast     0.3 ps              -6.1 ps              -31.8 ps (57.5)
-shift     slow     -6.6 ps             -13.3 ps             -12.6 ps
-shift     typical  -4.2 ps             -8.7 ps              -7.4 ps
-shift     fast     3.5 ps              -7.1 ps              -8.6 ps
+func      slow     -0.1 ps             -16.8 ps             -65.5 ps (100.7)
+func      typical  -0.1 ps             -13.4 ps             -43.5 ps (74.6)
+func      fast     -0.1 ps             -9.7 ps              -31.7 ps (60.4)
+shift     slow     0.1 ps              -1.0 ps              1.1 ps
+shift     typical  -0.2 ps             -0.9 ps              1.3 ps
+shift     fast     -0.2 ps             -0.7 ps              -0.6 ps
 ========  =======  ==================  ===================  =================
 
-The table gives the largest difference, view less sign-off, in each class
+The table gives the largest difference, view less routed top, in each class
 (the widened tolerance in parentheses). Pin-timed groups are the converter
 words, which count from their ``adcN_clk`` pin, and the reference groups are
 ``tdd_rx_en``, the corrected output, the pass-through and the scan ports. A
-negative difference means that the view is the more pessimistic. The last
-lines of ``build/views/sagunto_tsc/check/compare.txt``::
+negative difference means that the view is the more pessimistic. In
+``func`` the largest reference group is the pass-through on ``tx_clk``,
+while the others stay within 1.1 ps. From
+``build/views/sagunto_tsc/check/compare.txt``::
 
-    func   slow     max  input   raw resets             -136.4      -30.9            105.5             not comparable
-    func   slow     max  input   axi                     360.6      290.1            -70.5       97.1  ok
+    func   slow     max  output  pass-through            143.5      143.5      126.7          -16.8       20.0  ok
+    shift  slow     max  input   pass-through           5436.2     5436.6     5435.7           -0.9       20.0  ok
     views against sign-off, tolerance 20 ps: every group within
 
 Not compared
@@ -74,11 +75,8 @@ Not compared
 * The raw resets in functional setup. Their bound
   (``set_max_delay -ignore_clock_latency``) has no counterpart in a Liberty
   view, whose arcs all count from the clock pin, and the view reads them
-  65 to 106 ps better than sign-off. Sign-off's own figure there is an open
+  86 to 191 ps better than sign-off. Sign-off's own figure there is an open
   miss (``signoff/pending``).
-* AXI inputs in functional hold. Sign-off lists no path from them, since
-  another path is worse at each of their registers. The view gives 93 ps at
-  the slow corner.
 * The lane's views. Its timing view relates every arc of ``rx_clk`` and
   ``shadow_clk`` to the ``core_clk`` pin (710 arcs on ``core_clk``, none on
   the other two), because the lane's constraints define one clock on the
@@ -87,28 +85,33 @@ Not compared
   hold 23 to 48 ps worse than sign-off, and the other groups within 4 ps.
   The top is timed with that view.
 
-The delivered constraints, read by the layout tool, name another reference
-register than sign-off's reading does for 1,308 functional and 1,744 shift
-budgets. The two registers stand at most 4.7 ps apart (typical corner), and
-the check prints each pair as a note.
+The delivered constraints, read by the layout tool with sign-off's
+parasitics, name another reference register than sign-off's reading does
+for 276 functional budgets at the typical and fast corners and for 1,744
+shift budgets at each corner. The two registers stand at most 5.6 ps apart
+(shift, slow corner), and the check prints each pair as a note.
 
 Bad input
 ---------
 
-The fast view handed over as the slow one fails the check, as it must::
+The fast view handed over as the slow one fails the check, as it must. It
+runs ahead of the comparison, so that a miss of the views cannot skip it::
 
-    func   slow     max  input   adc0 words              340.8      503.9            163.0       20.0  OFF
-    views against sign-off, tolerance 20 ps: 30 groups beyond or missing
+    func   slow     max  input   adc0 words              341.9      341.9      503.2          161.3       20.0  OFF
+    views against sign-off, tolerance 20 ps: 31 groups beyond or missing
+    views check: the fast view as the slow one fails as it must
 
 Other views
 -----------
 
-The platform has one set of extraction rules, so the three SPEF files of a
-level hold the same parasitics. They differ only in the order of the nodes
-of a few nets and in the last digit of some values, as one session's
-extraction differs slightly from the next. The shift
-mode's timing views of the top are written as well, from the shift
-constraints. The lane has no shift timing view.
+The top's three SPEF files are copies of sign-off's extraction of the
+routed top. The platform has one set of extraction rules, so sign-off writes
+the same parasitics for every corner. The lane's SPEF files come from the
+layout tool's own extraction, from which the lane's timing views were also
+written. They differ only in the order of the nodes of a few nets and in the
+last digit of some values, as one session's extraction differs slightly
+from the next. The shift mode's timing views of the top are written as well,
+from the shift constraints. The lane has no shift timing view.
 
 Closing layouts
 ---------------
@@ -123,8 +126,7 @@ group's figure there came from ``s_axi_bready`` (370.6 ps). On the routed top
 the forwarded clock's spread. The comparison now takes the inputs from the
 routed session, as described above.
 
-``make views`` on the release layouts, after ``make signoff`` of commit
-7800798 and on its sign-off outputs, ends with::
+Before the change below, ``make views`` on the release layouts ended with::
 
     func   slow     max  input   axi                     370.6      278.2      207.6          -70.6      100.6  ok
     func   slow     max  output  pass-through            143.5      143.5      123.1          -20.4       20.0  OFF
@@ -133,29 +135,93 @@ routed session, as described above.
     views against sign-off, tolerance 20 ps: 2 groups beyond or missing
 
 The columns are sign-off's worst, the routed top's worst (sign-off's for
-outputs), the view's, and the view less the routed top. Every other group of
-both modes at the three corners lies within its tolerance, and the routed
-session agrees with sign-off's lists within 18.4 ps in every mode and
-corner. The bad input, the fast view handed over as the slow one, now runs
-ahead of the comparison, so that a miss of the views cannot skip it; on the
-release layouts it fails with 31 groups off::
+outputs), the view's, and the view less the routed top. The trial layout of
+commit f5ab12d (run record Lane clock-pin arrival) gave the same two groups
+off, by the same amounts.
 
-    views against sign-off, tolerance 20 ps: 31 groups beyond or missing
-    views check: the fast view as the slow one fails as it must
+Cause
+~~~~~
 
-The trial layout of commit f5ab12d (run record Lane clock-pin arrival) gave
-the same two groups off, by the same amounts.
+The views were written from the layout tool's own extraction, which
+differs from sign-off's extraction of the same layout by 1 to 5 fF on some
+nets. On the worst input, ``dac_in[156]`` in ``shift`` at the slow corner,
+the data nets carry more capacitance in the layout tool's extraction and
+the clock nets less:
 
-The two pass-through groups remain, both with the view the more
-pessimistic. The worst is ``dac_in[156]`` in ``shift`` at the slow corner:
-5440.2 ps on the routed top and 5409.5 ps in the view. Its view has a
-setup arc to ``scan_clk`` of 47.5 ps at the least slews, while the routed
-path's data delay less its capture latency at ``first_stage[156]``, with
-the same derates, comes to about 50 ps less. The arc was written in a
-session where ``scan_clk`` and ``dac_in`` take ideal edges, and the capture
-clock there reaches ``first_stage[156]`` through ``u_mux_tx`` 253 ps after
-the pin, against 281 ps in sign-off's reading with the ports' driving
-cells. That difference accounts for about half of the gap; the rest was not
-traced. Removing every derate from both sides left the view 26 to 54 ps
-under the routed top on these inputs, so the derates do not cause it. The
-item stays open as ``views_check``.
+==============================  ===================  ===================
+net driven by                   layout tool's (fF)   sign-off's (fF)
+==============================  ===================  ===================
+``max_length9950/Y``            6.58                 5.48
+``load_slew21716/Y``            3.92                 2.85
+``clkbuf_0__1591_/Y``           10.15                12.62
+``clkbuf_1_0_0__1591_/Y``       22.74                27.76
+==============================  ===================  ===================
+
+The path from ``dac_in[156]`` to ``u_passthrough.first_stage[156]``, timed
+in the view-writing session with 27 ps at both ports, took 278.4 ps of data
+delay against a capture latency of 262.4 ps. With sign-off's parasitics in
+the same session it took 263.0 ps against 273.5 ps, as on the routed top
+with sign-off's constraints (262.9 ps and 273.0 ps after the ports' driving
+cells), so the arc stood 26 ps too high. The view's tables
+follow the writing session: at 27 ps on both pins they give 48.4 ps, where
+that session gives 48.9 ps, and they reach 317.6 ps on the clock pin, so
+neither the clock-pin slew nor the latency through ``u_mux_tx`` is folded
+in at one slew. The same extraction made the view 17 ps optimistic on the
+hold of these inputs.
+
+The check itself took the reference registers' arrivals from the layout
+tool's extraction. ``u_passthrough.first_stage[244]``, the reference of the
+pass-through budgets in ``func``, arrived at 281.6 and 324.9 ps (early and
+late) there, against 297.1 and 342.0 ps with sign-off's parasitics. That
+error had hidden most of the ``func`` difference below.
+
+Fix
+~~~
+
+The top's views are now written from sign-off's parasitics of the corner
+(``flow/scripts/write_views.tcl``), which are also handed over as the
+views' SPEF files, and the delivered constraints are written with them. The
+check times the reference registers with sign-off's parasitics as well.
+The lane's views are unchanged. A missing sign-off extraction stops the view
+writer (FLW-0966), as seen once with a path that does not exist.
+
+Result
+~~~~~~
+
+``make views-top views-check`` on the release layouts and their sign-off
+outputs passes:
+
+====================================  ==============  ==============
+group (view less routed top)          before (ps)     after (ps)
+====================================  ==============  ==============
+shift slow, pass-through input setup  -27.1 (off)     -0.9
+shift slow, pass-through input hold   17.2            0.6
+shift slow, raw resets setup          -19.1           -0.4
+shift slow, converter words hold      12.3            -0.1
+func slow, pass-through output setup  -20.4 (off)     -16.8
+func slow, pass-through input setup   0.0             13.2
+func slow, pass-through input hold    -8.9            -15.1
+func slow, pass-through output hold   10.5            14.4
+func slow, AXI input setup            -70.6           -65.5
+====================================  ==============  ==============
+
+Every group of ``shift`` now lies within 1.3 ps at the three corners, and so
+does every group of ``func`` except the pass-through, AXI and raw reset
+ports. The bad input still fails with 31 groups off.
+
+Remaining
+~~~~~~~~~
+
+The ``func`` pass-through groups are still 13 to 17 ps apart at the slow
+corner, the view optimistic on input setup and output hold and pessimistic
+on input hold and output setup. They count from ``tx_clk``, whose pin net
+carries 31.3 fF over about 180 um of wire to ``u_mux_tx``. The view holds that
+wire as the pin's capacitance, so the driving cell sees one lumped load and
+takes 57.5 ps into it (late), against 36.6 ps into the routed net, and its
+slew falls to 120 ps against 138 ps. Timed instead with sign-off's own
+arrival and slew at the ``tx_clk`` port, the same groups came to 0.0 ps
+(input setup), 7.0 ps (input hold), 1.8 ps (output setup) and -2.3 ps
+(output hold). An integrator who drives that pin will see the same lumped
+load, so the comparison keeps the driving cell, and the groups stay within
+the tolerance by 3.2 ps at the slow corner. A buffer next to the ``tx_clk``
+pin would remove most of it, but the layout was not changed for the views.

@@ -8,14 +8,24 @@ set view $::env(VIEW)
 set views $::env(VIEWS_DIR)
 set name [expr {$::env(MODE) eq "func" ? "${design}_$view" : "${design}_$::env(MODE)_$view"}]
 
-# extraction
-# The platform has one set of extraction rules, so every corner gets the same
-# wires; only the cells' corner differs between the sessions. A later mode
-# reads the corner's extraction back.
+# parasitics
+# Where the level has been signed off, its views are written from sign-off's
+# extraction of the corner, and that extraction is handed over. The layout
+# tool's own extraction differs from it by 1 to 5 fF on some nets, which
+# moved a pass-through arc of the top by 26 ps. The platform has one set of
+# extraction rules, so every corner gets the same wires. A later mode reads
+# the corner's parasitics back.
 if {$::env(MODE) eq "func"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $views/${design}_$view.spef
+  if {$::env(SPEF) ne ""} {
+    if {![file isfile $::env(SPEF)]} {
+      utl::error FLW 966 "no sign-off parasitics at $::env(SPEF)"
+    }
+    file copy -force $::env(SPEF) $views/${design}_$view.spef
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $views/${design}_$view.spef
+  }
 }
 read_spef $views/${design}_$view.spef
 
