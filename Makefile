@@ -30,6 +30,14 @@ ROUTE_HOOKS := $(addprefix flow/scripts/,post_cts.tcl routed_report.tcl shift_ho
 # writes its database last, after its checks, so the copy fails if it stopped.
 VT_SWAP := run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap
 
+# trim of the top's lane clock pins into their windows, on the routed
+# database after the threshold swap, saved as 5_5_clock_trim and copied over
+# 5_route in the same way
+CLOCK_TRIM_PLAN := run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_trim.tcl RUN_LOG_NAME_STEM=5_5_clock_trim_plan \
+  CLOCK_TRIM_STEP=plan
+CLOCK_TRIM := run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_trim.tcl RUN_LOG_NAME_STEM=5_5_clock_trim \
+  CLOCK_TRIM_STEP=apply
+
 # content stamps
 # The stages below depend on a checksum of their source files rather than on
 # the files' dates, so a fresh checkout or a touched file redoes nothing. A
@@ -186,12 +194,15 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_synth.odb $(STAMPS)/top-place.sha25
 route-top: $(TOP_RESULTS)/6_final.gds
 
 $(eval $(call stamp-rule,top-route,$(ROUTE_HOOKS) flow/scripts/top_pre_cts.tcl \
-  flow/scripts/top_post_cts.tcl flow/scripts/top_input_hold.tcl constraints/sagunto_tsc.shift.sdc))
+  flow/scripts/top_post_cts.tcl flow/scripts/top_input_hold.tcl constraints/sagunto_tsc.shift.sdc \
+  flow/scripts/clock_trim.tcl flow/scripts/clock_arrival.tcl constraints/tsc_lane.arrival.tcl))
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-route.sha256 $(LANE_RESULTS)/6_final.gds
 	$(call TOP_LAYOUT,clean_cts clean_route clean_finish)
 	$(call TOP_LAYOUT,route)
 	$(call TOP_LAYOUT,$(VT_SWAP))
-	cp $(TOP_RESULTS)/5_4_vt_swap.odb $(TOP_RESULTS)/5_route.odb
+	$(call TOP_LAYOUT,$(CLOCK_TRIM_PLAN))
+	$(call TOP_LAYOUT,$(CLOCK_TRIM))
+	cp $(TOP_RESULTS)/5_5_clock_trim.odb $(TOP_RESULTS)/5_route.odb
 	$(call TOP_LAYOUT,finish)
 	grep -v "^ " $(TOP_REPORTS)/routed_timing.txt | head -24
 
