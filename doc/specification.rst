@@ -555,6 +555,13 @@ flow, a 28 ps hold miss in shift from ``adc_rst_n`` and 11 slew misses at
 sign-off. The windows therefore bind the top, and the flat timing of both
 levels shows what the lane sees of them.
 
+The trunks are balanced on placement estimates, so the routed top trims the
+pins into their windows (flow README, section Lane clock trim). The lane's
+shadow sets hand over to its active sets, from ``shadow_clk`` to
+``core_clk``, with only a few ps of hold in flat timing at the fast corner,
+so a trim never moves ``core_clk`` later against the ``shadow_clk`` of the
+same lane.
+
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
 pin             func, SS    func, TT    func, FF    shift, SS   shift, TT   shift, FF
 ==============  ==========  ==========  ==========  ==========  ==========  ==========

@@ -344,3 +344,81 @@ The stage was taken out of the flow again, and the release is built
 without it. It would need to hold each lane's pins to one another as well
 as to the windows, for example by trimming ``shadow_clk`` with
 ``core_clk``, and flat timing would have to pass on the result.
+
+Trim with the shadow pin, a fifth attempt
+-----------------------------------------
+
+Before the stage came back, flat timing of the release layouts (``make
+signoff`` of commit 7800798) was read by register group inside each lane,
+with the lanes' registers split by name into shadow sets, active sets, the
+other stage registers and the rest. At the fast corner the hold between
+groups was:
+
+==================================  =======  =======  =======  =======
+least hold, fast corner (ps)        lane 0   lane 1   lane 2   lane 3
+==================================  =======  =======  =======  =======
+shadow sets to active sets          5.6      0.7      1.3      9.2
+rest to shadow sets (the loads)     33.8     39.7     38.9     31.2
+active sets to stage registers      24.6     23.3     39.0     34.2
+==================================  =======  =======  =======  =======
+
+The shadow-to-active transfers are the only ones within a few ps. They
+launch on ``shadow_clk`` and capture on ``core_clk``, so ``shadow_clk`` may
+move later against ``core_clk`` by up to some 30 ps, but not earlier. The
+stage (commit 00b6f77) now trims a lane's ``core_clk`` only together with a
+trim of its ``shadow_clk``, or with none, chosen so that ``shadow_clk``
+gains 0.5 to 8 ps on ``core_clk`` at the fast corner, and it fails when
+the routed result leaves a lane's lead outside -0.3 to 12 ps (flow README,
+section Lane clock trim).
+
+Two more faults of the first stage came out on the way. A trial that puts
+in a buffer removes the detailed wires of the nets that it changes, and the
+undo does not restore them, so the final route took up nets that no trim
+had chosen. In one trial run the ``shadow_clk`` pin of lane 0 came out
++7.2 ps at the fast corner against +0.8 ps foreseen. The trials now run in a
+session of their own that writes a plan, and a second session applies it
+to the saved database. Routed, resized leaves still differ from their
+trials by up to 2.5 ps on ``core_clk`` and 4 ps on ``shadow_clk``, so the
+plan keeps a planned ``core_clk`` pin a tenth of its tolerance inside its
+windows and any other trimmed pin 30%.
+
+On the release layouts' ``5_4_vt_swap.odb``, at eight threads, the plan and
+the route took 154 s and 17 s:
+
+==================  ========================  ==========================  ===========
+pin                 trim                      foreseen (SS / FF, ps)      lead (SS / FF)
+==================  ========================  ==========================  ===========
+``u_lane0/core``    ``BUFx24`` to ``BUFx3``   +3.7 / -1.4                 -2.8 / +1.5
+``u_lane0/shadow``  none
+``u_lane1/core``    ``BUFx24`` to ``BUFx4``   +10.6 / +3.2                +1.0 / +1.9
+``u_lane1/shadow``  ``BUFx12f`` to ``BUFx8``  +9.0 / +3.9
+``u_lane2/core``    ``BUFx24`` to ``BUFx4``   +10.0 / +2.6                +3.7 / +3.1
+``u_lane2/shadow``  ``BUFx12f`` to ``BUFx5``  +9.6 / +3.3
+``u_lane2/rx``      ``BUFx12f`` beside pin    +26.4 / +14.1
+``u_lane3/core``    ``BUFx24`` to ``BUFx4``   +10.7 / +3.0                +1.5 / +4.8
+``u_lane3/shadow``  ``BUFx12f`` to ``BUFx10`` +8.2 / +3.8
+``u_lane3/rx``      ``BUFx12f`` beside pin    +27.2 / +14.5
+==================  ========================  ==========================  ===========
+
+The lead is the routed move of ``shadow_clk`` less that of ``core_clk``.
+Every pin ended inside its windows, the nearest being ``u_lane0/core_clk``
+in ``shift`` at the slow corner (352.5 ps against 352 to 372 ps). On those
+layouts, after the finish:
+
+==========================================  ==============  ==============
+check                                       without trim    with trim
+==========================================  ==============  ==============
+lane pins in their windows (SS / FF)        28 / 36 of 40   40 / 40 of 40
+trunk report, targets missed (SS / FF)      12 / 4          0 / 0
+core_clk skew, both levels (SS / FF)        55.4 / 42.4     58.4 / 45.0
+top sign-off, setup / hold (``slack``)      +24.0 / +10.2   +24.0 / +9.5
+flat timing, func fast hold                 +0.7            +2.5
+flat timing, func slow setup / hold         +24.0 / +17.1   +24.0 / +25.2
+flat timing, shift fast / slow hold         +0.7 / +16.5    +2.5 / +25.2
+==========================================  ==============  ==============
+
+The worst flat hold is still ``u_lane1/u_stage3.shadow[0][75]`` into
+``active[0][75]``, now at +2.5 ps. The top's sign-off slack comes from
+``signoff run signoff/sagunto_tsc.toml --only slack`` on the trimmed
+layout, and flat timing from ``make flat-timing`` on its outputs with the
+release lane's.
