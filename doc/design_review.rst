@@ -246,8 +246,10 @@ Test plan, and their results stand in the run records.
      - serious
      - The windows stand in one constraints file that the trunk report
        reads. Closing the lane against them as source latency failed in
-       three layouts (run record Lane clock-pin arrival), so that stays
-       open in the pending list. The trunk report fails
+       three layouts (run record Lane clock-pin arrival), so the lane is
+       closed with its pins at one arrival and the top trims its routed
+       pins into the windows, never moving a lane's ``core_clk`` later
+       against its ``shadow_clk``. The trunk report fails
        when a lane pin's arrival leaves its window at either corner in
        either mode, or when a clock gate's enable has negative setup or
        hold slack. The functional load is four short branches ending at the

@@ -12,7 +12,7 @@ The ports, registers and reset behaviour are defined in the Sagunto-TSC
 interface, and the design's sizes and budgets in the Sagunto-TSC
 specification. This manual adds what the chip needs to place, supply,
 connect, clock and test the macro. Figures come from the release layouts,
-built by ``make signoff`` at commit 7800798 (Sagunto-TSC release 1.0), unless
+built by ``make signoff`` at commit 00b6f77 (Sagunto-TSC release 1.1), unless
 another run is named.
 
 Views
@@ -202,14 +202,14 @@ therefore be clocked at about that arrival:
 =============  ==============  ==============  ==============
 clock          slow            typical         fast
 =============  ==============  ==============  ==============
-``core_clk``   453.7-532.4 ps  317.5-369.0 ps  239.5-277.7 ps
-``tx_clk``     281.5-324.9 ps  202.7-233.7 ps  159.2-182.8 ps
-``scan_clk``   433.7-499.9 ps  304.4-349.8 ps  226.7-263.0 ps
+``core_clk``   453.3-529.4 ps  316.6-369.1 ps  239.5-278.0 ps
+``tx_clk``     297.1-342.0 ps  215.6-247.7 ps  170.0-194.6 ps
+``scan_clk``   434.9-501.1 ps  302.8-353.3 ps  228.1-261.1 ps
 =============  ==============  ==============  ==============
 
 The figures are the early and late arrival at the reference register of the
 delivered constraints, in ``func`` and for ``scan_clk`` in ``shift``, as
-``make views`` read them on the release layouts.
+``make views`` read them on the release layouts with sign-off's parasitics.
 
 Arrival windows at the clock pins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -222,11 +222,11 @@ specification, section Lane clock pins, and ``make trunk-report`` checks
 the routed top against them at both corners and in both modes. The lane
 itself is closed with its five clock pins at one arrival, because closing
 it against the windows failed (run record Lane clock-pin arrival). The
-top's trunk misses 12 of the 40 windows at the slow corner and 4 at the fast
-corner, by up to 18 ps, and a trim of the routed pins into the windows cost
-hold between the pins of one lane, so this item is open in the pending list
-(``lane_clock_arrival``). The flat timing of both levels, which passes, is
-the check that covers the lanes inside the top.
+top's routed pins are trimmed into the windows by a stage of the top's
+flow, which keeps each lane's ``shadow_clk`` from moving earlier against
+its ``core_clk``, since the lane's shadow-to-active transfers hold by a few
+ps only. The flat timing of both levels is the check that covers the lanes
+inside the top.
 
 In test mode every lane pin carries ``scan_clk`` from the core root, the
 converter pins through their muxes from a branch that follows the lane's
@@ -250,7 +250,7 @@ to late, is:
 ========  ==============  ==============  ==============
 mode      slow            typical         fast
 ========  ==============  ==============  ==============
-``func``  483.4-564.0 ps  336.9-391.3 ps  254.1-294.4 ps
+``func``  483.2-563.9 ps  337.8-392.3 ps  255.3-295.7 ps
 ========  ==============  ==============  ==============
 
 Data path

@@ -8,7 +8,8 @@ in SIGNOFF PASS. The design is not signed off as a whole, because the top
 misses a target of the specification, the lane clock pin windows, and the
 hand-off views miss their comparison in two groups (section Open items).
 It is released from these layouts as the best routed databases, with both
-misses listed.
+misses listed. Release 1.1 (Sagunto-TSC release 1.1) replaces it and closes
+both.
 
 No source of either layout has changed since commit 7800798: the later
 commits touch the views check, the pictures, the documents and the records,

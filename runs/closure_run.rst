@@ -31,7 +31,26 @@ f5ab12d    21:22-23:56   the clock trim stage in the top's flow: both levels
                          clock-pin arrival)
 =========  ============  =====================================================
 
-Both runs built the same lane, with the same figures as the lane of commit
+On 2026-12-21 a third one-call run built release 1.1:
+
+=========  ============  =====================================================
+commit     run (UTC)     outcome
+=========  ============  =====================================================
+00b6f77    02:45-05:04   the clock trim stage that holds each lane's
+                         ``shadow_clk`` with its ``core_clk``:
+                         ``SIGNOFF PASS tsc_lane: 27 passed`` and
+                         ``SIGNOFF PASS sagunto_tsc: 29 passed``; every
+                         project check passed, the trunk report with every
+                         target met at both corners and flat timing with
+                         +2.5 ps of hold at the fast corner
+=========  ============  =====================================================
+
+Its lane is the lane of 7800798, figure for figure. Its top took setup
++24.0 ps and hold +9.5 ps at sign-off (+10.2 ps without the trim), 97.49 mW
+and 450,851 um of wire, which ``runs/signoff.csv`` now holds. Release 1.1
+is made from these layouts (Sagunto-TSC release 1.1).
+
+Both earlier runs built the same lane, with the same figures as the lane of commit
 b51da9e, and the run of 7800798 built the same top as the layout of commit
 83f9679: every figure that it wrote to ``runs/signoff.csv`` equals the one
 recorded before, and the project's checks gave the same figures (below).

@@ -2,12 +2,12 @@ Known risks
 ===========
 
 The specification names four risks of the design. Each is judged here on
-the layouts of the closing runs: the lane of commit b51da9e and the top of
-commit 83f9679 (runs section Closing runs), with the trunk report, the flat
-timing of both levels and the sign-off runs of those layouts. ``make
-signoff`` of commit 7800798, the run of release 1.0, built the same two
-layouts again, and its sign-off runs and project checks gave the same
-figures, so every report line below holds for the release.
+the layouts of release 1.1, built by ``make signoff`` of commit 00b6f77
+(runs section Closing runs), with the trunk report, the flat timing of both
+levels and the sign-off runs of those layouts. The lane is the lane of
+release 1.0, and the top differs from release 1.0's by the trim of its lane
+clock pins. The figures of release 1.0 follow in parentheses where they
+differ.
 
 Gate enables launched late
 --------------------------
@@ -17,11 +17,11 @@ corner, while the registers that launch its enable take theirs at about
 480 to 520 ps. The enables still meet with wide margins at both corners
 (``make trunk-report``, no exception on any gate)::
 
-    u_clock_reset.u_gate_shadow0.u_cell setup     326.3 ps  least     0  met
-    u_clock_reset.u_gate_shadow1.u_cell hold      474.7 ps  least     0  met
+    u_clock_reset.u_gate_shadow0.u_cell setup     326.2 ps  least     0  met
+    u_clock_reset.u_gate_shadow1.u_cell hold      474.8 ps  least     0  met
 
-The least setup slack over the seven gates is 326.3 ps (slow) and 653.9 ps
-(fast), the least hold slack 474.7 ps (slow) and 234.3 ps (fast). Closed.
+The least setup slack over the seven gates is 326.2 ps (slow) and 653.8 ps
+(fast), the least hold slack 474.8 ps (slow) and 234.3 ps (fast). Closed.
 
 Swap strobe across the partitions
 ---------------------------------
@@ -30,12 +30,12 @@ The swap strobe leaves the top's swap register and fans out to 480 active
 coefficient registers in each lane. Flat timing of both levels, with every
 net annotated in full (``make flat-timing``), gives::
 
-    u_lane0                            setup     76.8 ps     480 endpoints  u_lane0/u_stage3.active[0][29]$_DFFE_PP_/D
-    u_lane2                            hold      97.7 ps     480 endpoints  u_lane2/u_stage1.active[1][83]$_DFFE_PP_/D
+    u_lane0                            setup     85.7 ps     480 endpoints  u_lane0/u_stage3.active[0][29]$_DFFE_PP_/D
+    u_lane2                            hold      95.9 ps     480 endpoints  u_lane2/u_stage1.active[1][83]$_DFFE_PP_/D
 
 The first line is the slow corner's least setup slack, the second the fast
-corner's least hold slack, over the four lanes. Every lane switches on the
-same edge. Closed.
+corner's least hold slack, over the four lanes (76.8 and 97.7 ps in
+release 1.0). Every lane switches on the same edge. Closed.
 
 Pass-through against the trunk and the exchange buses
 -----------------------------------------------------
@@ -44,10 +44,12 @@ The 256-bit pass-through, its ``tx_clk`` tree, the core clock trunk and the
 lane exchange buses share the band above the lanes. The top routed with no
 router violation, the transmit tree meets its targets (307.2 ps insertion
 and 10.7 ps skew at the slow corner, against 350 and 80 ps), the exchange
-into every lane meets in the flat session (least setup 79.4 ps, into
-``u_lane0``), and the top's sign-off meets setup and hold at every port,
-the pass-through's among them, in both modes at every corner (worst of the
-whole top +24.0 ps setup and +10.2 ps hold). Closed.
+into every lane meets in the flat session (least setup 66.4 ps, into
+``u_lane0``, against 79.4 ps in release 1.0, since the trim puts the
+``rx_clk`` pins of lanes 2 and 3, which launch into it, about 29 ps later),
+and the top's sign-off meets setup and hold at every port, the
+pass-through's among them, in both modes at every corner (worst of the
+whole top +24.0 ps setup and +9.5 ps hold). Closed.
 
 Multiply-add trees under the SLVT cap
 -------------------------------------

@@ -385,20 +385,20 @@ windows and any other trimmed pin 30%.
 On the release layouts' ``5_4_vt_swap.odb``, at eight threads, the plan and
 the route took 154 s and 17 s:
 
-==================  ========================  ==========================  ===========
-pin                 trim                      foreseen (SS / FF, ps)      lead (SS / FF)
-==================  ========================  ==========================  ===========
-``u_lane0/core``    ``BUFx24`` to ``BUFx3``   +3.7 / -1.4                 -2.8 / +1.5
+==================  =========================  ======================  ==================
+pin                 trim                       foreseen (SS / FF, ps)  lead (SS / FF, ps)
+==================  =========================  ======================  ==================
+``u_lane0/core``    ``BUFx24`` to ``BUFx3``    +3.7 / -1.4             -2.8 / +1.5
 ``u_lane0/shadow``  none
-``u_lane1/core``    ``BUFx24`` to ``BUFx4``   +10.6 / +3.2                +1.0 / +1.9
-``u_lane1/shadow``  ``BUFx12f`` to ``BUFx8``  +9.0 / +3.9
-``u_lane2/core``    ``BUFx24`` to ``BUFx4``   +10.0 / +2.6                +3.7 / +3.1
-``u_lane2/shadow``  ``BUFx12f`` to ``BUFx5``  +9.6 / +3.3
-``u_lane2/rx``      ``BUFx12f`` beside pin    +26.4 / +14.1
-``u_lane3/core``    ``BUFx24`` to ``BUFx4``   +10.7 / +3.0                +1.5 / +4.8
-``u_lane3/shadow``  ``BUFx12f`` to ``BUFx10`` +8.2 / +3.8
-``u_lane3/rx``      ``BUFx12f`` beside pin    +27.2 / +14.5
-==================  ========================  ==========================  ===========
+``u_lane1/core``    ``BUFx24`` to ``BUFx4``    +10.6 / +3.2            +1.0 / +1.9
+``u_lane1/shadow``  ``BUFx12f`` to ``BUFx8``   +9.0 / +3.9
+``u_lane2/core``    ``BUFx24`` to ``BUFx4``    +10.0 / +2.6            +3.7 / +3.1
+``u_lane2/shadow``  ``BUFx12f`` to ``BUFx5``   +9.6 / +3.3
+``u_lane2/rx``      ``BUFx12f`` beside pin     +26.4 / +14.1
+``u_lane3/core``    ``BUFx24`` to ``BUFx4``    +10.7 / +3.0            +1.5 / +4.8
+``u_lane3/shadow``  ``BUFx12f`` to ``BUFx10``  +8.2 / +3.8
+``u_lane3/rx``      ``BUFx12f`` beside pin     +27.2 / +14.5
+==================  =========================  ======================  ==================
 
 The lead is the routed move of ``shadow_clk`` less that of ``core_clk``.
 Every pin ended inside its windows, the nearest being ``u_lane0/core_clk``
@@ -422,3 +422,11 @@ The worst flat hold is still ``u_lane1/u_stage3.shadow[0][75]`` into
 ``signoff run signoff/sagunto_tsc.toml --only slack`` on the trimmed
 layout, and flat timing from ``make flat-timing`` on its outputs with the
 release lane's.
+
+In ``make signoff`` of commit 00b6f77, from a clean clone at eight threads,
+the stage planned and applied the same nine trims, and the arrivals after
+it equal those above to the digit. Both levels passed sign-off, the trunk
+report met every target at both corners and flat timing passed in both
+modes at both corners with the figures of the table. The row
+``lane_clock_arrival`` was taken out of ``signoff/pending``, and release
+1.1 is made from those layouts.

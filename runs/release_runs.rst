@@ -59,3 +59,55 @@ From 23:57:04 to 00:46:07 UTC:
    PASS  record       18 of 18 items passed, 0 s
    figures: ... die_area_um2=76701 core_area_um2=75293 cell_area_um2=3261.9 power_mw=97.515 period_ns=1 setup_slack_ns=0.023962 hold_slack_ns=0.010238 ...
    SIGNOFF PASS sagunto_tsc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.1
+-----------
+
+Excerpts of the logs of release 1.1 (Sagunto-TSC release 1.1). The layouts
+and sign-off outputs are those of ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8 SIGNOFF_CORES=8`` of commit 00b6f77, run from a clean clone from
+02:45 to 05:04 UTC on 2026-12-21.
+
+.. code-block:: text
+
+   sign-off started 2026-12-21 02:45:51 UTC
+   9 pins to trim, planned in 141 s
+   9 pins trimmed, 2 buffers inserted, 7 resized, in 13 s
+   SIGNOFF PASS tsc_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sagunto_tsc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SCAN SHIFT PASS: 4 chains
+   SCAN SHIFT PASS: 20 chains
+   trunk report, slow corner: every target met
+   trunk report, fast corner: every target met
+   timing result: PASS          (func slow, func fast, shift slow, shift fast)
+   clock result: PASS           (slow, fast)
+   reset broken: fails as it must
+   slvt share 9.5% (at most 32%): PASS
+   slvt share 0.5% (at most 32%): PASS
+   sign-off ended 2026-12-21 05:04:00 UTC
+
+``signoff run signoff/tsc_lane.toml --release -j 5``, from 03:29:54 to
+04:03:33 UTC, while the top's whole run went on:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 517 s
+   PASS  drc          3 of 3 items passed, 1688 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... die_area_um2=8050 core_area_um2=7638.2 cell_area_um2=4626.2 power_mw=11.555 period_ns=1 setup_slack_ns=0.048912 hold_slack_ns=0.016067 ...
+   SIGNOFF PASS tsc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``signoff run signoff/sagunto_tsc.toml --release -j 8``, from 04:20:04 to
+04:59:44 UTC, beside the project checks:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 105 s
+   PASS  mutants      2 of 2 items passed, 1629 s
+   PASS  drc          3 of 3 items passed, 2377 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... die_area_um2=76701 core_area_um2=75293 cell_area_um2=3260.8 power_mw=97.492 period_ns=1 setup_slack_ns=0.023962 hold_slack_ns=0.009482 ...
+   SIGNOFF PASS sagunto_tsc: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -2,19 +2,19 @@ name,figure,value
 sagunto_tsc,bench_cycles,4111
 sagunto_tsc,bench_latency_cycles,20
 sagunto_tsc,bench_samples_per_cycle,8
-sagunto_tsc,cell_area_um2,3261.94
+sagunto_tsc,cell_area_um2,3260.82
 sagunto_tsc,core_area_um2,75293.5
 sagunto_tsc,die_area_um2,76701.2
 sagunto_tsc,excepted_endpoints,16
 sagunto_tsc,exceptions,8
-sagunto_tsc,hold_slack_ns,0.010238
+sagunto_tsc,hold_slack_ns,0.009482
 sagunto_tsc,max_delays_ns,1
 sagunto_tsc,period_ns,1
-sagunto_tsc,power_mw,97.5153
+sagunto_tsc,power_mw,97.492
 sagunto_tsc,setup_slack_ns,0.023962
 sagunto_tsc,synth_cells,10815
 sagunto_tsc,timed_endpoints,13922
-sagunto_tsc,wire_length_um,450774
+sagunto_tsc,wire_length_um,450851
 tsc_lane,bench_cycles,4111
 tsc_lane,bench_latency_cycles,20
 tsc_lane,bench_samples_per_cycle,8

@@ -225,3 +225,17 @@ arrival and slew at the ``tx_clk`` port, the same groups came to 0.0 ps
 load, so the comparison keeps the driving cell, and the groups stay within
 the tolerance by 3.2 ps at the slow corner. A buffer next to the ``tx_clk``
 pin would remove most of it, but the layout was not changed for the views.
+
+Release 1.1
+~~~~~~~~~~~
+
+``make views`` on the layouts of release 1.1 (``make signoff`` of commit
+00b6f77), from 05:04 to 05:07 UTC on 2026-12-21, wrote every view and
+passed the comparison, its pass-through and AXI groups within 0.1 ps of
+the figures above::
+
+    func   slow     max  output  pass-through            143.5      143.5      126.6          -16.8       20.0  ok
+    func   slow     max  input   axi                     370.6      278.2      212.7          -65.5      100.7  ok
+    views against sign-off, tolerance 20 ps: every group within
+
+The bad input failed first with 31 groups off, as it must.
