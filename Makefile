@@ -213,8 +213,8 @@ picture-top: $(TOP_RESULTS)/6_final.gds
 # routed top
 bump-sources: $(TOP_RESULTS)/6_final.gds
 	$(call run-layout-script,flow/scripts/bump_sources.tcl,$(TOP_REPORTS)/bump_sources.log,RESULTS_DIR=$(TOP_RESULTS) OUTPUT=$(TOP_REPORTS)/bump_sources.toml)
-	test "$$(grep -c -F -x -f $(TOP_REPORTS)/bump_sources.toml signoff/sagunto_tsc.toml)" -eq 2 \
-	  || { echo "signoff/sagunto_tsc.toml: the bump sources differ from $(TOP_REPORTS)/bump_sources.toml"; exit 1; }
+	test "$$(grep -c -F -x -f $(TOP_REPORTS)/bump_sources.toml signoff/sagunto_tsc.common.toml)" -eq 2 \
+	  || { echo "signoff/sagunto_tsc.common.toml: the bump sources differ from $(TOP_REPORTS)/bump_sources.toml"; exit 1; }
 
 # trunk report: latency at each regional gate and skew in each region, each
 # corner in a session of its own; it fails on a missed target
@@ -336,22 +336,31 @@ trunk-plan: $(TOP_RESULTS)/6_final.gds
 early-top: $(TOP_SYNTH)/sagunto_tsc.v
 	signoff run signoff/sagunto_tsc.toml --early $(TOP_SYNTH)/sagunto_tsc.v
 
-# whole sign-off: both levels from the RTL to GDS, the sign-off command on
-# the lane, then the top, and the project's own checks of scan, trunk, bumps,
-# flat timing, reset, floorplan and thresholds. Each check runs even when one
-# before it fails; the target fails if any did. SIGNOFF_FLAGS=--record writes
-# the runs' figures into runs/signoff.csv.
+# whole sign-off: both levels from the RTL to GDS, then eco1 on the routed
+# top; the sign-off command on the lane, then on the top and the ECO'd top
+# side by side, and the project's own checks of scan, trunk, bumps, flat
+# timing, reset, floorplan and thresholds on both tops. Each check runs even
+# when one before it fails; the target fails if any did. SIGNOFF_FLAGS=--record
+# writes the runs' figures into runs/signoff.csv, so it is only passed to the
+# lane's run, and the tops' figures are compared with their committed rows.
 SIGNOFF_CORES ?= $(THREADS)
+SIGNOFF_TOP_CORES ?= 7
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := $(CURDIR)/build/signoff-logs
 SIGNOFF_CHECKS := scan-shift-lane scan-shift-top trunk-report bump-sources flat-timing clock-report \
-  reset-check check-floorplan slvt-check
+  reset-check check-floorplan slvt-check eco1-checks
 
 signoff:
 	date -u +"sign-off started %F %T UTC"
-	$(MAKE) route-lane abstract-lane route-top
+	$(MAKE) route-lane abstract-lane route-top eco1-layout
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run signoff/tsc_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/sagunto_tsc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/sagunto_tsc.toml -j $(SIGNOFF_TOP_CORES) > $(SIGNOFF_LOGS)/sagunto_tsc.log 2>&1 & top=$$!; \
+	signoff run signoff/sagunto_tsc_eco1.toml -j $(SIGNOFF_TOP_CORES) > $(SIGNOFF_LOGS)/sagunto_tsc_eco1.log 2>&1 & eco1=$$!; \
+	wait $$top || status=1; \
+	wait $$eco1 || status=1; \
+	cat $(SIGNOFF_LOGS)/sagunto_tsc.log $(SIGNOFF_LOGS)/sagunto_tsc_eco1.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || { echo "project check $$check: FAIL"; status=1; }; \
 	done; \
@@ -469,7 +478,9 @@ clock-report: $(FLAT)/func_slow.log $(FLAT)/func_fast.log
 # and the ports must then be known. The copy of the register file without the
 # write response's reset must fail, or the check proves nothing.
 RESET_BUILD := $(CURDIR)/build/reset4/check
-RESET_SOURCES = $(RTL) $(wildcard tb/models/*.v) tests/reset/reset_tb.sv
+RESET_TB ?= tests/reset/reset_tb.sv
+RESET_AXI_REGS ?= rtl/axi_regs.sv
+RESET_SOURCES = $(RTL) $(wildcard tb/models/*.v) $(RESET_TB)
 RESET_BROKEN := $(RESET_BUILD)/broken/axi_regs.sv
 
 .PHONY: reset-check coverage
@@ -486,9 +497,9 @@ reset-check:
 	  fi; \
 	done; \
 	exit $$status
-	sed "/^      s_axi_bvalid <= 1'b0;$$/d" rtl/axi_regs.sv > $(RESET_BROKEN)
-	test "$$(diff rtl/axi_regs.sv $(RESET_BROKEN) | grep -c '^<')" -eq 1
-	if $(call run-simulation,reset_tb,$(subst rtl/axi_regs.sv,$(RESET_BROKEN),$(RESET_SOURCES)),+order=together +status_flags,$(RESET_BUILD)/broken.log); then \
+	sed "/^      s_axi_bvalid <= 1'b0;$$/d" $(RESET_AXI_REGS) > $(RESET_BROKEN)
+	test "$$(diff $(RESET_AXI_REGS) $(RESET_BROKEN) | grep -c '^<')" -eq 1
+	if $(call run-simulation,reset_tb,$(subst $(RESET_AXI_REGS),$(RESET_BROKEN),$(RESET_SOURCES)),+order=together +status_flags,$(RESET_BUILD)/broken.log); then \
 	  echo "reset broken: passed without the bvalid reset"; exit 1; \
 	fi
 	grep -q "^RESET FAIL .*write response unknown" $(RESET_BUILD)/broken.log
@@ -511,14 +522,14 @@ coverage:
 	exit $$status
 
 # continuous integration
-# The model's tests, sign-off's function checks of both levels, the lane
-# through placement with its equivalence check and early sign-off, the top's
+# The model's tests, sign-off's function checks of both levels, the lock,
+# design and bench of eco1's patched copy, the lane through placement with its equivalence check and early sign-off, the top's
 # early sign-off on its synthesized netlist, the floorplan check and the
 # four-state reset check.
 CI_OUT := build/signoff/ci
 CI_JOBS ?= 8
 
-.PHONY: ci test-model function-top function-lane
+.PHONY: ci test-model function-top function-lane function-eco1
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -529,5 +540,11 @@ function-top:
 function-lane:
 	signoff run signoff/tsc_lane.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)-lane -j $(CI_JOBS)
 
+function-eco1: eco1-src
+	signoff run signoff/sagunto_tsc_eco1.toml --only lock,design,bench --out $(CI_OUT)-eco1 -j $(CI_JOBS)
+
 ci: test-model function-top function-lane place-lane equivalence-lane early-lane early-top \
   check-floorplan reset-check
+
+# ECOs on the released top
+include eco/eco1/eco1.mk
