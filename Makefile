@@ -244,20 +244,28 @@ TOP_VIEW_LIBS = $(call corner-libs,$(call view-code,$(1))) $(SRAM_LIBS) $(LANE_A
 # The top's views are written from sign-off's parasitics of the same layout,
 # so make signoff comes first. The lane's views keep the layout tool's own
 # extraction, which its timing view of abstract-lane was written from.
+# Another database of the top, such as an ECO, is written and checked in a
+# folder of its own under build/views (VIEWS_TOP), from its results folder
+# (VIEWS_TOP_RESULTS) and its sign-off outputs (VIEWS_SIGNOFF).
+VIEWS_TOP ?= sagunto_tsc
+VIEWS_TOP_RESULTS ?= $(TOP_RESULTS)
 VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/sagunto_tsc
-signoff-spef = $(VIEWS_SIGNOFF)/parasitics/$(call view-code,$(1)).spef
+VIEWS_LANE_SIGNOFF ?= $(CURDIR)/build/signoff/tsc_lane
+# $(1) sign-off folder, $(2) corner
+signoff-spef = $(1)/parasitics/$(call view-code,$(2)).spef
+views-top-folder = $(if $(filter 1,$(words $(VIEWS_TOP))),,$(error VIEWS_TOP must name one folder under build/views))
 
-# $(1) level, $(2) results, $(3) corner, $(4) mode, $(5) libraries, $(6) constraints for a timing view,
-# $(7) sign-off's parasitics, or none for the layout tool's extraction
-WRITE_VIEW = $(call run-layout-script,flow/scripts/write_views.tcl,$(VIEWS)/$(1)/check/$(4)_$(3).log, \
-  RESULTS_DIR=$(2) VIEWS_DIR=$(VIEWS)/$(1) DESIGN=$(1) VIEW=$(3) MODE=$(4) LIB_FILES="$(5)" \
-  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MODEL_SDC=$(6) SPEF=$(7))
-# $(1) level, $(2) results, $(3) corner, $(4) mode, $(5) libraries
-WRITE_CONSTRAINTS = $(call run-layout-script,flow/scripts/write_constraints.tcl,$(VIEWS)/$(1)/check/$(4)_$(3)_sdc.log, \
-  RESULTS_DIR=$(2) SPEF=$(VIEWS)/$(1)/$(1)_$(3).spef SDC=$(call view-sdc,$(1),$(4)) \
-  OUTPUT=$(VIEWS)/$(1)/$(1)_$(4)_$(3).sdc ARRIVALS=$(VIEWS)/$(1)/check/$(4)_$(3).arrivals LIB_FILES="$(5)")
+# $(1) views folder, $(2) design, $(3) results, $(4) corner, $(5) mode, $(6) libraries,
+# $(7) constraints for a timing view, $(8) sign-off's parasitics, or none for the layout tool's extraction
+WRITE_VIEW = $(call run-layout-script,flow/scripts/write_views.tcl,$(VIEWS)/$(1)/check/$(5)_$(4).log, \
+  RESULTS_DIR=$(3) VIEWS_DIR=$(VIEWS)/$(1) DESIGN=$(2) VIEW=$(4) MODE=$(5) LIB_FILES="$(6)" \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MODEL_SDC=$(7) SPEF=$(8))
+# $(1) views folder, $(2) design, $(3) results, $(4) corner, $(5) mode, $(6) libraries
+WRITE_CONSTRAINTS = $(call run-layout-script,flow/scripts/write_constraints.tcl,$(VIEWS)/$(1)/check/$(5)_$(4)_sdc.log, \
+  RESULTS_DIR=$(3) SPEF=$(VIEWS)/$(1)/$(2)_$(4).spef SDC=$(call view-sdc,$(2),$(5)) \
+  OUTPUT=$(VIEWS)/$(1)/$(2)_$(5)_$(4).sdc ARRIVALS=$(VIEWS)/$(1)/check/$(5)_$(4).arrivals LIB_FILES="$(6)")
 
-.PHONY: views views-lane views-top views-check
+.PHONY: views views-lane views-top views-check views-check-lane views-check-top
 
 views: views-lane views-top
 	$(MAKE) views-check
@@ -267,56 +275,82 @@ views-lane: $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scri
 	cp $(LANE_RESULTS)/6_final.gds $(VIEWS)/tsc_lane/tsc_lane.gds
 	cp $(LANE_RESULTS)/6_final.v $(VIEWS)/tsc_lane/tsc_lane.v
 	cp $(LANE_ABSTRACT)/tsc_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/tsc_lane_$(corner).lib) $(VIEWS)/tsc_lane/
-	$(foreach corner,$(VIEW_CORNERS),$(call WRITE_VIEW,tsc_lane,$(LANE_RESULTS),$(corner),func,$(call LANE_VIEW_LIBS,$(corner)),);)
-	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_CONSTRAINTS,tsc_lane,$(LANE_RESULTS),$(corner),$(mode),$(call LANE_VIEW_LIBS,$(corner)));))
+	$(foreach corner,$(VIEW_CORNERS),$(call WRITE_VIEW,tsc_lane,tsc_lane,$(LANE_RESULTS),$(corner),func,$(call LANE_VIEW_LIBS,$(corner)),);)
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_CONSTRAINTS,tsc_lane,tsc_lane,$(LANE_RESULTS),$(corner),$(mode),$(call LANE_VIEW_LIBS,$(corner)));))
 
-views-top: $(TOP_RESULTS)/6_final.gds $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scripts/write_constraints.tcl
-	rm -rf $(VIEWS)/sagunto_tsc && mkdir -p $(VIEWS)/sagunto_tsc/check
-	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/sagunto_tsc/sagunto_tsc.gds
-	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/sagunto_tsc/sagunto_tsc.v
-	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_VIEW,sagunto_tsc,$(TOP_RESULTS),$(corner),$(mode),$(call TOP_VIEW_LIBS,$(corner)),$(call view-sdc,sagunto_tsc,$(mode)),$(call signoff-spef,$(corner)));))
-	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_CONSTRAINTS,sagunto_tsc,$(TOP_RESULTS),$(corner),$(mode),$(call TOP_VIEW_LIBS,$(corner)));))
-	ls $(VIEWS)/sagunto_tsc
+views-top: $(VIEWS_TOP_RESULTS)/6_final.gds $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scripts/write_constraints.tcl
+	$(views-top-folder)
+	rm -rf $(VIEWS)/$(VIEWS_TOP) && mkdir -p $(VIEWS)/$(VIEWS_TOP)/check
+	cp $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS)/$(VIEWS_TOP)/sagunto_tsc.gds
+	cp $(VIEWS_TOP_RESULTS)/6_final.v $(VIEWS)/$(VIEWS_TOP)/sagunto_tsc.v
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_VIEW,$(VIEWS_TOP),sagunto_tsc,$(VIEWS_TOP_RESULTS),$(corner),$(mode),$(call TOP_VIEW_LIBS,$(corner)),$(call view-sdc,sagunto_tsc,$(mode)),$(call signoff-spef,$(VIEWS_SIGNOFF),$(corner)));))
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_CONSTRAINTS,$(VIEWS_TOP),sagunto_tsc,$(VIEWS_TOP_RESULTS),$(corner),$(mode),$(call TOP_VIEW_LIBS,$(corner)));))
+	ls $(VIEWS)/$(VIEWS_TOP)
 
-# The top's timing views, instantiated alone and timed with the constraints
-# as sign-off read them, against sign-off's port timing of the same layout.
-# Sign-off's reference registers are timed on the routed top first, since the
-# views' clock pins are ideal. The fast view handed over as the slow one must
-# fail, and is tried first, so that a miss of the views does not skip it.
+# Each level's timing views, instantiated alone and timed with the
+# constraints as sign-off read them, against sign-off's port timing of the
+# same layout. Sign-off's reference registers are timed on the routed level
+# first, since the views' clock pins are ideal. The fast view handed over as
+# the slow one must fail, and is tried first, so that a miss of the views does
+# not skip it. The lane has timing views in func only. Both levels are
+# checked even when the first fails.
 VIEWS_TOLERANCE := 20
-VIEWS_CHECK := $(VIEWS)/sagunto_tsc/check
-COMPARE_VIEWS = $(PYTHON) scripts/compare_views.py --design sagunto_tsc --sta $(FLAT_STA) \
-  --signoff $(VIEWS_SIGNOFF)/timing --arrivals $(VIEWS_CHECK)/signoff --tolerance $(VIEWS_TOLERANCE) \
-  --reference $(VIEWS_CHECK)/routed
-SIGNOFF_ARRIVALS = $(call run-layout-script,flow/scripts/write_constraints.tcl,$(VIEWS_CHECK)/signoff/$(2)_$(1).log, \
-  RESULTS_DIR=$(TOP_RESULTS) SPEF=$(call signoff-spef,$(1)) SDC=$(call view-sdc,sagunto_tsc,$(2)) \
-  OUTPUT=$(VIEWS_CHECK)/signoff/$(2)_$(1).sdc ARRIVALS=$(VIEWS_CHECK)/signoff/$(2)_$(1).arrivals \
-  REFERENCES=$(VIEWS_SIGNOFF)/timing/$(2)/$(call view-code,$(1))/effective.sdc LIB_FILES="$(call TOP_VIEW_LIBS,$(1))")
+VIEWS_TOP_BROKEN ?= $(VIEWS)/$(if $(filter sagunto_tsc,$(VIEWS_TOP)),broken,$(VIEWS_TOP)_broken)
+VIEWS_LANE_BROKEN := $(VIEWS)/tsc_lane_broken
 
-# every port's worst path on the routed top, with sign-off's constraints and
-# parasitics, since sign-off lists only each endpoint's worst path
-PORT_SLACKS = $(call run-layout-script,flow/scripts/port_slacks.tcl,$(VIEWS_CHECK)/routed/$(2)_$(1).log, \
-  RESULTS_DIR=$(TOP_RESULTS) SPEF=$(call signoff-spef,$(1)) \
-  SDC=$(VIEWS_SIGNOFF)/timing/$(2)/$(call view-code,$(1))/effective.sdc \
-  OUTPUT=$(VIEWS_CHECK)/routed/$(2)_$(1).slacks LIB_FILES="$(call TOP_VIEW_LIBS,$(1))")
+# $(1) views folder, $(2) design, $(3) sign-off folder
+COMPARE_VIEWS = $(PYTHON) scripts/compare_views.py --design $(2) --sta $(FLAT_STA) \
+  --signoff $(3)/timing --arrivals $(VIEWS)/$(1)/check/signoff --tolerance $(VIEWS_TOLERANCE) \
+  --reference $(VIEWS)/$(1)/check/routed
 
-views-check:
-	rm -rf $(VIEWS_CHECK)/signoff $(VIEWS_CHECK)/routed && mkdir -p $(VIEWS_CHECK)/signoff $(VIEWS_CHECK)/routed
-	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call SIGNOFF_ARRIVALS,$(corner),$(mode));))
-	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call PORT_SLACKS,$(corner),$(mode));))
-	rm -rf $(VIEWS)/broken && mkdir -p $(VIEWS)/broken/check
-	cp $(VIEWS)/sagunto_tsc/sagunto_tsc.v $(VIEWS)/sagunto_tsc/sagunto_tsc_func_slow.sdc $(VIEWS)/broken/
-	cp $(VIEWS_CHECK)/func_slow.arrivals $(VIEWS)/broken/check/
-	cp $(VIEWS)/sagunto_tsc/sagunto_tsc_fast.lib $(VIEWS)/broken/sagunto_tsc_slow.lib
-	if $(COMPARE_VIEWS) --views $(VIEWS)/broken --work $(VIEWS)/broken/check/compare \
-	  --report $(VIEWS)/broken/check/compare.txt --modes func --corner slow:SS $(call corner-libs,SS) \
-	  > $(VIEWS)/broken/check/compare.log 2>&1; then \
+# $(1) views folder, $(2) design, $(3) results, $(4) sign-off folder, $(5) corner, $(6) mode, $(7) libraries
+SIGNOFF_ARRIVALS = $(call run-layout-script,flow/scripts/write_constraints.tcl,$(VIEWS)/$(1)/check/signoff/$(6)_$(5).log, \
+  RESULTS_DIR=$(3) SPEF=$(call signoff-spef,$(4),$(5)) SDC=$(call view-sdc,$(2),$(6)) \
+  OUTPUT=$(VIEWS)/$(1)/check/signoff/$(6)_$(5).sdc ARRIVALS=$(VIEWS)/$(1)/check/signoff/$(6)_$(5).arrivals \
+  REFERENCES=$(4)/timing/$(6)/$(call view-code,$(5))/effective.sdc LIB_FILES="$(7)")
+
+# every port's worst path on the routed level, with sign-off's constraints
+# and parasitics, since sign-off lists only each endpoint's worst path
+# $(1) views folder, $(2) design, $(3) results, $(4) sign-off folder, $(5) corner, $(6) mode, $(7) libraries
+PORT_SLACKS = $(call run-layout-script,flow/scripts/port_slacks.tcl,$(VIEWS)/$(1)/check/routed/$(6)_$(5).log, \
+  RESULTS_DIR=$(3) SPEF=$(call signoff-spef,$(4),$(5)) \
+  SDC=$(4)/timing/$(6)/$(call view-code,$(5))/effective.sdc \
+  OUTPUT=$(VIEWS)/$(1)/check/routed/$(6)_$(5).slacks LIB_FILES="$(7)")
+
+# $(1) views folder, $(2) design, $(3) results, $(4) sign-off folder, $(5) modes,
+# $(6) name of the function that gives a corner's libraries, $(7) folder of the bad input
+define CHECK_VIEWS
+	rm -rf $(VIEWS)/$(1)/check/signoff $(VIEWS)/$(1)/check/routed && mkdir -p $(VIEWS)/$(1)/check/signoff $(VIEWS)/$(1)/check/routed
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(5),$(call SIGNOFF_ARRIVALS,$(1),$(2),$(3),$(4),$(corner),$(mode),$(call $(6),$(corner)));))
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(5),$(call PORT_SLACKS,$(1),$(2),$(3),$(4),$(corner),$(mode),$(call $(6),$(corner)));))
+	rm -rf $(7) && mkdir -p $(7)/check
+	cp $(VIEWS)/$(1)/$(2).v $(VIEWS)/$(1)/$(2)_func_slow.sdc $(7)/
+	cp $(VIEWS)/$(1)/check/func_slow.arrivals $(7)/check/
+	cp $(VIEWS)/$(1)/$(2)_fast.lib $(7)/$(2)_slow.lib
+	if $(call COMPARE_VIEWS,$(1),$(2),$(4)) --views $(7) --work $(7)/check/compare \
+	  --report $(7)/check/compare.txt --modes func --corner slow:SS $(call corner-libs,SS) \
+	  > $(7)/check/compare.log 2>&1; then \
 	  echo "views check: passed with the fast view as the slow one"; exit 1; \
 	fi
-	grep "^views against sign-off" $(VIEWS)/broken/check/compare.txt | grep -v "every group within"
+	grep "^views against sign-off" $(7)/check/compare.txt | grep -v "every group within"
 	echo "views check: the fast view as the slow one fails as it must"
-	$(COMPARE_VIEWS) --views $(VIEWS)/sagunto_tsc --work $(VIEWS_CHECK)/compare --report $(VIEWS_CHECK)/compare.txt \
+	$(call COMPARE_VIEWS,$(1),$(2),$(4)) --views $(VIEWS)/$(1) --work $(VIEWS)/$(1)/check/compare \
+	  --report $(VIEWS)/$(1)/check/compare.txt --modes $(5) \
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(call view-code,$(corner)) $(call corner-libs,$(call view-code,$(corner))))
+endef
+
+views-check:
+	status=0; \
+	$(MAKE) views-check-top || status=1; \
+	$(MAKE) views-check-lane || status=1; \
+	exit $$status
+
+views-check-top:
+	$(views-top-folder)
+	$(call CHECK_VIEWS,$(VIEWS_TOP),sagunto_tsc,$(VIEWS_TOP_RESULTS),$(VIEWS_SIGNOFF),$(VIEW_MODES),TOP_VIEW_LIBS,$(VIEWS_TOP_BROKEN))
+
+views-check-lane:
+	$(call CHECK_VIEWS,tsc_lane,tsc_lane,$(LANE_RESULTS),$(VIEWS_LANE_SIGNOFF),func,LANE_VIEW_LIBS,$(VIEWS_LANE_BROKEN))
 
 # trunk plan: the gates, the trunk's branches with their buffers, and the
 # latency at each gate and branch end, read from the routed top at the slow

@@ -239,3 +239,78 @@ the figures above::
     views against sign-off, tolerance 20 ps: every group within
 
 The bad input failed first with 31 groups off, as it must.
+
+Lane views
+----------
+
+``make views-check`` now also compares the lane's timing views with the
+lane's sign-off (``make views-check-lane``), in the same way as the top's:
+the view alone in a wrapper, sign-off's reference register timed on the
+routed lane with sign-off's parasitics, the inputs held to every port's
+worst path on the routed lane and the outputs to sign-off's own lists. The
+lane has timing views in ``func`` only, so ``shift`` is not compared. The
+fast view handed over as the slow one fails first with 18 groups off, as it
+must. Both levels are checked even when the first fails, and the target
+fails if either does.
+
+``make views`` on the layouts of release 1.1 (``make signoff`` of commit
+00b6f77), from 07:49 to 07:54 UTC on 2026-12-21, wrote every view of both
+levels byte for byte as the release run did, and the top's comparison
+passed as before. The lane's failed with 11 groups beyond the tolerance,
+each of them the view more pessimistic than the routed lane::
+
+    func   slow     max  output  raw_data                113.4      113.4       52.2          -61.3       20.0  OFF
+    func   slow     min  input   scan                     85.7       85.6       29.3          -56.3       20.0  OFF
+    views against sign-off, tolerance 20 ps: 11 groups beyond or missing
+
+=======================  ========================  ========================
+group                    view less lane (ps),      one clock for each pin
+                         slow, typical, fast       (ps), same corners
+=======================  ========================  ========================
+raw_data, output setup   -61.3, -44.6, -29.7       -6.6, -4.5, -3.4
+stage outputs, setup     -59.7, -44.4, -28.5       -5.6, -4.3, -2.6
+scan_out, setup          -55.7, -33.2, -17.3 (ok)  -5.6, -3.6, -2.6
+scan_in, hold            -56.3, -41.3, -27.3       -1.7, -1.1, -0.8
+=======================  ========================  ========================
+
+Every other group lies within 12.5 ps, and ``adc_rst_n`` is not compared
+for the reason given above for the top's raw resets.
+
+Cause
+~~~~~
+
+Every group off starts or ends at a register clocked through ``rx_clk`` or
+``shadow_clk``. The lane's constraints put the core clock on all three
+pins, so the timing view relates every such arc to ``core_clk`` and indexes
+its tables by the transition at that pin alone. The transition at the other
+two pins is then bounded: the early arcs take 0 ps there and the late arcs
+take 320 ps, the transition limit that the view also gives its outputs.
+``rx_clk`` sees about 25 ps in sign-off. On ``raw_data[0]`` at the slow corner,
+at its smallest load, the view gives 272.49 ps early and 347.05 ps late. The
+view-writing session with derates off gives 272.49 ps and 289.26 ps with
+0 ps at ``rx_clk`` and ``shadow_clk``, and 347.13 ps late with 320 ps there.
+The late clock of these registers therefore stands 57.4 to 58.0 ps too late
+at the slow corner, 41.5 to 42.0 ps at the typical and 26.9 to 27.4 ps at
+the fast corner, which falls on output setup and on input hold. Early arcs,
+input setup and output hold are unaffected, and so is every register on
+``core_clk`` (``fifo_overflow``, ``wr_pointer``).
+
+A trial view written from the same layout, extraction and constraints, with
+only the one clock split into a clock on each of the three pins (502 arcs
+on ``core_clk``, 206 on ``rx_clk`` and 6 on ``shadow_clk``), passed every
+group of the same comparison, as in the right column of the table. The
+lane's views were not changed, since the top is built and signed off with
+them.
+
+Other databases of the top
+--------------------------
+
+``make views-top views-check-top`` writes and checks another database of
+the top in a folder of its own under ``build/views`` when ``VIEWS_TOP``
+names that folder, ``VIEWS_TOP_RESULTS`` its results folder and
+``VIEWS_SIGNOFF`` its sign-off outputs. The bad input then goes into the
+same name with ``_broken`` appended. The release top keeps ``build/views/sagunto_tsc`` and
+``build/views/broken``. Run on the release top with ``VIEWS_TOP`` set to
+another name, from 07:58 to 08:01 UTC on 2026-12-21, it wrote every view,
+the references' arrivals, the port slacks and both comparison reports
+exactly as ``make views`` did.

@@ -30,14 +30,28 @@ PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M
 GET = re.compile(r"\[get_(ports|pins|clocks) \{([^}]*)\}\]")
 DELAY = re.compile(r"^set_(input|output)_delay\s+(-?[\d.]+)\s+(.*)$")
 
-GROUPS = [(f"adc{channel} words", rf"adc{channel}_(data|valid)") for channel in range(8)] + [
-    ("tdd_rx_en", r"tdd_rx_en"),
-    ("corrected output", r"dout_(data|valid)"),
-    ("axi", r"s_axi_(?!aresetn)\w+"),
-    ("pass-through", r"dac_(in|out)"),
-    ("scan", r"scan_(in|out)"),
-    ("raw resets", r"core_rst_n|adc_rst_n|s_axi_aresetn|tx_rst_n"),
-]
+GROUPS = {
+    "sagunto_tsc": [(f"adc{channel} words", rf"adc{channel}_(data|valid)") for channel in range(8)] + [
+        ("tdd_rx_en", r"tdd_rx_en"),
+        ("corrected output", r"dout_(data|valid)"),
+        ("axi", r"s_axi_(?!aresetn)\w+"),
+        ("pass-through", r"dac_(in|out)"),
+        ("scan", r"scan_(in|out)"),
+        ("raw resets", r"core_rst_n|adc_rst_n|s_axi_aresetn|tx_rst_n"),
+    ],
+    "tsc_lane": [(f"adc{channel} words", rf"adc{channel}_(data|valid)") for channel in range(2)] + [
+        ("adc_rst_n", r"adc_rst_n"),
+        ("core_rst_n", r"core_rst_n"),
+        ("read control", r"lane_index|rx_enable|read_load|read_pointer|status_clear"),
+        ("fifo status", r"wr_pointer|writer_running|fifo_overflow|fifo_underflow|valid_early"),
+        ("coefficients", r"coef_(write|select|data)"),
+        ("coef_swap", r"coef_swap"),
+        ("peer stages", r"s1_peer|s2_peers"),
+        ("stage outputs", r"s[123]_data|s3_valid"),
+        ("raw_data", r"raw_data"),
+        ("scan", r"scan_(in|out)"),
+    ],
+}
 
 
 def fail(message):
@@ -45,9 +59,9 @@ def fail(message):
     sys.exit(1)
 
 
-def group_of(port):
+def group_of(port, groups):
     base = port.split("[")[0]
-    for name, pattern in GROUPS:
+    for name, pattern in groups:
         if re.fullmatch(pattern, base):
             return name
     return "other"
@@ -303,7 +317,7 @@ close $file
 """
 
 
-def time_view(args, work, mode, corner, signoff_corner, libs, bits):
+def time_view(args, work, mode, corner, signoff_corner, libs, bits, groups):
     view = os.path.join(args.views, f"{args.design}_{corner}.lib" if mode == "func"
                         else f"{args.design}_{mode}_{corner}.lib")
     source = os.path.join(args.signoff, mode, signoff_corner, "effective.sdc")
@@ -325,10 +339,10 @@ def time_view(args, work, mode, corner, signoff_corner, libs, bits):
                                 stdout=handle, stderr=subprocess.STDOUT, timeout=900)
     if result.returncode != 0 or not os.path.isfile(output):
         fail(f"timer session {mode} {corner} failed, see {log}")
-    return worst_by_group(output, bits), unlatched, forwarded
+    return worst_by_group(output, bits, groups), unlatched, forwarded
 
 
-def worst_by_group(path, bits, paths=None):
+def worst_by_group(path, bits, groups, paths=None):
     """{(side, direction, group): slack} over the paths that start at an
     input port or end at an output port. Each such path's slack goes into
     paths, if given, under (side, end, start)."""
@@ -347,9 +361,9 @@ def worst_by_group(path, bits, paths=None):
         if role not in ("setup", "hold", "output setup", "output hold"):
             continue
         if end in bits and bits[end] == "output":
-            key = (side, "output", group_of(end))
+            key = (side, "output", group_of(end, groups))
         elif start in bits and bits[start] == "input":
-            key = (side, "input", group_of(start))
+            key = (side, "input", group_of(start, groups))
         else:
             continue
         worst[key] = min(slack, worst.get(key, slack))
@@ -377,6 +391,9 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
+    if args.design not in GROUPS:
+        fail(f"no port groups for {args.design}")
+    groups = GROUPS[args.design]
     os.makedirs(args.work, exist_ok=True)
     ports = read_ports(os.path.join(args.views, f"{args.design}.v"), args.design)
     bits = port_bits(ports)
@@ -392,14 +409,14 @@ def main():
             if not os.path.isfile(tsv):
                 fail(f"missing {tsv}")
             listed = {}
-            signoff = worst_by_group(tsv, bits, listed)
+            signoff = worst_by_group(tsv, bits, groups, listed)
             if not signoff:
                 fail(f"{tsv}: no port paths")
             path = os.path.join(args.reference, f"{mode}_{view_corner}.slacks")
             if not os.path.isfile(path):
                 fail(f"missing {path}")
             timed = {}
-            routed = worst_by_group(path, bits, timed)
+            routed = worst_by_group(path, bits, groups, timed)
             # the routed level's session against sign-off's own lists
             shared = [key for key in listed if key in timed and bits.get(key[2]) == "input"]
             if not shared:
@@ -419,7 +436,8 @@ def main():
             # inputs against the session, outputs against sign-off
             routed = {key: value for key, value in routed.items() if key[1] == "input"}
             routed.update({key: value for key, value in signoff.items() if key[1] == "output"})
-            view, unlatched, forwarded = time_view(args, args.work, mode, view_corner, signoff_corner, corner[1:], bits)
+            view, unlatched, forwarded = time_view(args, args.work, mode, view_corner, signoff_corner, corner[1:], bits,
+                                                   groups)
             notes.append(compare_references(args, mode, view_corner, signoff_corner))
             for key in sorted(routed):
                 side, direction, group = key
@@ -428,7 +446,7 @@ def main():
                                  None, "MISSING"))
                     misses += 1
                     continue
-                ports = [bit for bit, way in bits.items() if way == direction and group_of(bit) == group]
+                ports = [bit for bit, way in bits.items() if way == direction and group_of(bit, groups) == group]
                 difference = view[key] - routed[key]
                 # A bound that ignores clock latency has no arc in the view,
                 # whose arcs all count from the clock pin.
