@@ -17,15 +17,15 @@ except = ["u_axi.swap_in_gap$_SDFFE_PP0P_", "u_coef_table.swap_gap_bound$_DFFE_P
 reason = "the two registers of the change are new sinks of existing leaf nets of cfg_clk and the core clock"
 
 # the change's own targets
-# The ECO script adds 41 cells of logic (two of them the new scan flops) and
+# The ECO script adds 51 cells of logic, two of them the new scan flops, and
 # 26 tap buffers, one beside each register pin that it reads, and routes
-# again the 105 nets whose pins it changed, 67 of them new. It inserts no
+# again the 122 nets whose pins it changed, 77 of them new. It inserts no
 # repeater, tie cell or hold buffer and resizes, moves and removes nothing,
 # so those allowances are zero. The router may move the wires of neighbours
 # to make way; one neighbour for every two nets routed again is allowed.
 [[goal]]
 figure = "cells_added"
-max = 67
+max = 77
 
 [[goal]]
 figure = "cells_removed"
@@ -41,4 +41,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 158
+max = 183

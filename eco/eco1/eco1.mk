@@ -27,7 +27,7 @@ $(ECO1)/design.json: $(STAMPS)/eco1-src.sha256
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
 	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $(ECO1_PATCH)
-	$(PYTHON) scripts/eco_design.py --design $(ECO1_SRC)/design.json --copy build/eco1/src -o $@
+	$(PYTHON) scripts/eco_design.py --design $(ECO1_SRC)/design.json --copy $(patsubst $(CURDIR)/%,%,$(ECO1_SRC)) -o $@
 
 # the patched RTL synthesized again, the reference for equivalence
 eco1-synth: $(ECO1_SYNTH)/sagunto_tsc.v
@@ -120,3 +120,17 @@ eco1-wires: $(ECO1_RESULTS)/6_final.gds
 	$(PYTHON) scripts/eco_wires.py --self-test --final $(ECO1_RESULTS)/6_final.def \
 	  --start $(TOP_RESULTS)/6_final.def --record $(ECO1_REPORTS)/5_6_eco1.txt \
 	  --output $(ECO1_REPORTS)/eco1_wires.txt
+
+# the routed top with the ECO's cells marked, whole and close up
+eco1-picture: $(ECO1_RESULTS)/6_final.gds
+	$(call run-picture,flow/scripts/eco_picture.tcl,$(ECO1_REPORTS)/picture.log,DEF_FILE=$(ECO1_RESULTS)/6_final.def \
+	  LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef" \
+	  IMAGE=runs/sagunto_tsc_eco1.png ZOOM_IMAGE=runs/sagunto_tsc_eco1_cells.png IMAGE_WIDTH=1200 ECO_PREFIX=eco1_ \
+	  ECO_REGISTERS='u_axi.swap_in_gap$$_SDFFE_PP0P_ u_coef_table.swap_gap_bound$$_DFFE_PP_' ECO_CELLS=67)
+
+# hand-off views of the ECO'd top, written from its sign-off's parasitics and
+# compared with its sign-off, as for release 1.1's top
+.PHONY: views-eco1
+views-eco1: $(ECO1_RESULTS)/6_final.gds
+	$(MAKE) views-top views-check-top VIEWS_TOP=sagunto_tsc_eco1 VIEWS_TOP_RESULTS=$(ECO1_RESULTS) \
+	  VIEWS_SIGNOFF=$(ECO1_SIGNOFF)

@@ -179,6 +179,10 @@ set coef_swap u_coef_table.coef_swap\$_DFF_P_
 set swap_pending u_coef_table.swap_pending\$_DFFE_PP_
 set swap_toggle u_axi.swap_toggle\$_SDFFE_PP0P_
 set swap_seen u_coef_table.swap_seen\$_DFF_P_
+set load_seen u_coef_table.load_seen\$_DFF_P_
+set capture_seen u_capture.start_seen\$_DFF_P_
+set estimator_seen u_estimator.start_seen\$_DFF_P_
+set seen_registers [list $load_seen $swap_seen $capture_seen $estimator_seen]
 
 # the start's D nets, taken before any splice
 set d_rdata0 "@$rdata0/D"
@@ -190,6 +194,9 @@ set d_swap_pending "@$swap_pending/D"
 foreach {name spec} [list $rdata0 $d_rdata0 $rdata1 $d_rdata1 $rresp1 $d_rresp1 $bresp1 $d_bresp1 \
   $coef_swap $d_coef_swap $swap_pending $d_swap_pending] {
   dict set start_d $name [[net_of $spec] getName]
+}
+foreach name $seen_registers {
+  dict set start_d $name [[net_of "@$name/D"] getName]
 }
 proc start_d {name} {
   return [dict get $::start_d $name]
@@ -284,6 +291,21 @@ add_cell eco1_swap_pending AO21x1_ASAP7_75t_R [list $swap_pending] \
   [list A1 [start_d $coef_swap] A2 eco1_swap_held B [start_d $swap_pending] Y eco1_swap_pending]
 splice $coef_swap D eco1_coef_swap
 splice $swap_pending D eco1_swap_pending
+
+# A command that reaches the core while the core domain alone is in reset
+# waits for the reset to end: each seen copy of a command toggle holds while
+# the configuration runs and the units are in reset.
+add_cell eco1_follow NAND2x1_ASAP7_75t_R $seen_registers \
+  [list A eco1_cfg_run B "^@$unit_reset/QN" Y eco1_follow]
+add_cell eco1_wait INVx1_ASAP7_75t_R $seen_registers [list A eco1_follow Y eco1_wait]
+set number 0
+foreach name $seen_registers {
+  add_cell eco1_seen$number INVx1_ASAP7_75t_R [list $name] [list A "@$name/QN" Y eco1_seen$number]
+  add_cell eco1_seen${number}_d AO22x1_ASAP7_75t_R [list $name] \
+    [list A1 eco1_follow A2 [start_d $name] B1 eco1_wait B2 eco1_seen$number Y eco1_seen${number}_d]
+  splice $name D eco1_seen${number}_d
+  incr number
+}
 
 # scan: each new flop enters its neighbour's chain just ahead of it
 splice $write_strobe0 SI eco1_field_n
