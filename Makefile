@@ -229,10 +229,10 @@ trunk-report: $(TOP_RESULTS)/6_final.gds
 	grep -q "every target met" $(TOP_REPORTS)/trunk_slow.txt
 	grep -q "every target met" $(TOP_REPORTS)/trunk_fast.txt
 
-# hand-off views of both levels from the routed databases: GDS, LEF,
+# hand-off views of both levels, and of eco1's top, from the routed databases: GDS, LEF,
 # netlist, and for each corner the extracted parasitics, a timing view and
 # the constraints of each mode as read. Every corner and mode is a session of
-# its own. The lane's LEF and timing views are those of abstract-lane.
+# its own. The lane keeps the LEF of abstract-lane.
 VIEWS := $(CURDIR)/build/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
@@ -241,9 +241,11 @@ view-sdc = constraints/$(1)$(if $(filter shift,$(2)),.shift).sdc
 LANE_VIEW_LIBS = $(call corner-libs,$(call view-code,$(1)))
 TOP_VIEW_LIBS = $(call corner-libs,$(call view-code,$(1))) $(SRAM_LIBS) $(LANE_ABSTRACT)/tsc_lane_$(1).lib
 
-# The top's views are written from sign-off's parasitics of the same layout,
-# so make signoff comes first. The lane's views keep the layout tool's own
-# extraction, which its timing view of abstract-lane was written from.
+# Both levels' views are written from sign-off's parasitics of the same
+# layout, so make signoff comes first. The lane's timing views are written
+# from its view constraints, which give core_clk, rx_clk and shadow_clk a
+# clock each. The timing views of abstract-lane, which the top is built and
+# signed off with, tie every arc of the three pins to core_clk.
 # Another database of the top, such as an ECO, is written and checked in a
 # folder of its own under build/views (VIEWS_TOP), from its results folder
 # (VIEWS_TOP_RESULTS) and its sign-off outputs (VIEWS_SIGNOFF).
@@ -253,13 +255,16 @@ VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/sagunto_tsc
 VIEWS_LANE_SIGNOFF ?= $(CURDIR)/build/signoff/tsc_lane
 # $(1) sign-off folder, $(2) corner
 signoff-spef = $(1)/parasitics/$(call view-code,$(2)).spef
+LANE_VIEW_SDC := constraints/tsc_lane.views.sdc
+LANE_VIEW_SPEF = $(call signoff-spef,$(VIEWS_LANE_SIGNOFF),$(1))
 views-top-folder = $(if $(filter 1,$(words $(VIEWS_TOP))),,$(error VIEWS_TOP must name one folder under build/views))
 
 # $(1) views folder, $(2) design, $(3) results, $(4) corner, $(5) mode, $(6) libraries,
-# $(7) constraints for a timing view, $(8) sign-off's parasitics, or none for the layout tool's extraction
+# $(7) constraints for a timing view, $(8) sign-off's parasitics, or none for the layout tool's extraction,
+# $(9) a LEF to hand over, or none to write one
 WRITE_VIEW = $(call run-layout-script,flow/scripts/write_views.tcl,$(VIEWS)/$(1)/check/$(5)_$(4).log, \
   RESULTS_DIR=$(3) VIEWS_DIR=$(VIEWS)/$(1) DESIGN=$(2) VIEW=$(4) MODE=$(5) LIB_FILES="$(6)" \
-  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MODEL_SDC=$(7) SPEF=$(8))
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MODEL_SDC=$(7) SPEF=$(8) LEF=$(9))
 # $(1) views folder, $(2) design, $(3) results, $(4) corner, $(5) mode, $(6) libraries
 WRITE_CONSTRAINTS = $(call run-layout-script,flow/scripts/write_constraints.tcl,$(VIEWS)/$(1)/check/$(5)_$(4)_sdc.log, \
   RESULTS_DIR=$(3) SPEF=$(VIEWS)/$(1)/$(2)_$(4).spef SDC=$(call view-sdc,$(2),$(5)) \
@@ -268,14 +273,16 @@ WRITE_CONSTRAINTS = $(call run-layout-script,flow/scripts/write_constraints.tcl,
 .PHONY: views views-lane views-top views-check views-check-lane views-check-top
 
 views: views-lane views-top
-	$(MAKE) views-check
+	status=0; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) views-eco1 || status=1; \
+	exit $$status
 
-views-lane: $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scripts/write_constraints.tcl
+views-lane: $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scripts/write_constraints.tcl $(LANE_VIEW_SDC)
 	rm -rf $(VIEWS)/tsc_lane && mkdir -p $(VIEWS)/tsc_lane/check
 	cp $(LANE_RESULTS)/6_final.gds $(VIEWS)/tsc_lane/tsc_lane.gds
 	cp $(LANE_RESULTS)/6_final.v $(VIEWS)/tsc_lane/tsc_lane.v
-	cp $(LANE_ABSTRACT)/tsc_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/tsc_lane_$(corner).lib) $(VIEWS)/tsc_lane/
-	$(foreach corner,$(VIEW_CORNERS),$(call WRITE_VIEW,tsc_lane,tsc_lane,$(LANE_RESULTS),$(corner),func,$(call LANE_VIEW_LIBS,$(corner)),);)
+	$(foreach corner,$(VIEW_CORNERS),$(call WRITE_VIEW,tsc_lane,tsc_lane,$(LANE_RESULTS),$(corner),func,$(call LANE_VIEW_LIBS,$(corner)),$(LANE_VIEW_SDC),$(call LANE_VIEW_SPEF,$(corner)),$(LANE_ABSTRACT)/tsc_lane.lef);)
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_CONSTRAINTS,tsc_lane,tsc_lane,$(LANE_RESULTS),$(corner),$(mode),$(call LANE_VIEW_LIBS,$(corner)));))
 
 views-top: $(VIEWS_TOP_RESULTS)/6_final.gds $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scripts/write_constraints.tcl

@@ -2,12 +2,12 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of both levels from the routed databases of
-run ``base`` into ``build/views/LEVEL/`` and then times the top's timing views
-against sign-off's port timing (``make views-check``). The top's views are
-written from sign-off's parasitics of the same layout, so ``make signoff``
-must come first. Every figure of this record comes from the release layouts
-(``make signoff`` of commit 7800798) and their sign-off outputs, unless
-another run is named.
+run ``base`` into ``build/views/LEVEL/`` and then times each level's timing
+views against sign-off's port timing (``make views-check``). Both levels'
+views are written from sign-off's parasitics of the same layout, so
+``make signoff`` must come first. Every figure of this record comes from
+the release layouts (``make signoff`` of commit 7800798) and their sign-off
+outputs, unless another run is named.
 
 Comparison
 ----------
@@ -77,13 +77,9 @@ Not compared
   view, whose arcs all count from the clock pin, and the view reads them
   86 to 191 ps better than sign-off. Sign-off's own figure there is an open
   miss (``signoff/pending``).
-* The lane's views. Its timing view relates every arc of ``rx_clk`` and
-  ``shadow_clk`` to the ``core_clk`` pin (710 arcs on ``core_clk``, none on
-  the other two), because the lane's constraints define one clock on the
-  three pins. A trial on the lane's functional mode, against the lane's own
-  ``--only slack`` run, read its output setup 16 to 54 ps and its scan input
-  hold 23 to 48 ps worse than sign-off, and the other groups within 4 ps.
-  The top is timed with that view.
+* The top's views are written and timed with the lane's timing views of
+  ``abstract-lane``, which the top was built and signed off with, and not
+  with the lane's hand-off views (section Lane views).
 
 The delivered constraints, read by the layout tool with sign-off's
 parasitics, name another reference register than sign-off's reading does
@@ -104,14 +100,11 @@ runs ahead of the comparison, so that a miss of the views cannot skip it::
 Other views
 -----------
 
-The top's three SPEF files are copies of sign-off's extraction of the
-routed top. The platform has one set of extraction rules, so sign-off writes
-the same parasitics for every corner. The lane's SPEF files come from the
-layout tool's own extraction, from which the lane's timing views were also
-written. They differ only in the order of the nodes of a few nets and in the
-last digit of some values, as one session's extraction differs slightly
-from the next. The shift mode's timing views of the top are written as well,
-from the shift constraints. The lane has no shift timing view.
+The three SPEF files of each level are copies of sign-off's extraction of
+the routed level. The platform has one set of extraction rules, so sign-off
+writes the same parasitics for every corner. The shift mode's timing views
+of the top are written as well, from the shift constraints. The lane has no
+shift timing view.
 
 Closing layouts
 ---------------
@@ -243,41 +236,38 @@ The bad input failed first with 31 groups off, as it must.
 Lane views
 ----------
 
-``make views-check`` now also compares the lane's timing views with the
-lane's sign-off (``make views-check-lane``), in the same way as the top's:
-the view alone in a wrapper, sign-off's reference register timed on the
-routed lane with sign-off's parasitics, the inputs held to every port's
-worst path on the routed lane and the outputs to sign-off's own lists. The
-lane has timing views in ``func`` only, so ``shift`` is not compared. The
-fast view handed over as the slow one fails first with 18 groups off, as it
-must. Both levels are checked even when the first fails, and the target
-fails if either does.
+``make views-lane`` writes the lane's timing views from the routed lane and
+sign-off's parasitics of each corner, each corner in a session of its own,
+with the lane's view constraints (``constraints/tsc_lane.views.sdc``). These
+are the lane's functional constraints with two changes. ``core_clk``,
+``rx_clk`` and ``shadow_clk`` each get a clock of their own, with the period
+and waveform of the core clock, and the bounds of the FIFO crossings reach
+all three. The inputs have no driving cell. The LEF handed over is that of
+``abstract-lane``, and the constraints handed over are the lane's own as
+read. The timing views of ``abstract-lane`` are not changed, because the
+top of release 1.1 is synthesized, laid out and signed off with them.
 
-``make views`` on the layouts of release 1.1 (``make signoff`` of commit
-00b6f77), from 07:49 to 07:54 UTC on 2026-12-21, wrote every view of both
-levels byte for byte as the release run did, and the top's comparison
-passed as before. The lane's failed with 11 groups beyond the tolerance,
-each of them the view more pessimistic than the routed lane::
+``make views-check-lane`` compares the lane's timing views with the lane's
+sign-off in the same way as the top's: the view alone in a wrapper,
+sign-off's reference register timed on the routed lane with sign-off's
+parasitics, the inputs held to every port's worst path on the routed lane
+and the outputs to sign-off's own lists. The lane has timing views in
+``func`` only, so ``shift`` is not compared, and ``adc_rst_n`` is not
+compared for the reason given above for the top's raw resets. Both levels
+are checked even when the first fails, and the target fails if either does.
+
+Cause
+~~~~~
+
+The hand-off views were copies of the timing views of ``abstract-lane``.
+``make views-lane views-check-lane`` on the layouts of release 1.1
+(``make signoff`` of commit 00b6f77), from 08:03 to 08:05 UTC on
+2026-12-21, failed with 11 groups beyond the tolerance, each of them the
+view more pessimistic than the routed lane::
 
     func   slow     max  output  raw_data                113.4      113.4       52.2          -61.3       20.0  OFF
     func   slow     min  input   scan                     85.7       85.6       29.3          -56.3       20.0  OFF
     views against sign-off, tolerance 20 ps: 11 groups beyond or missing
-
-=======================  ========================  ========================
-group                    view less lane (ps),      one clock for each pin
-                         slow, typical, fast       (ps), same corners
-=======================  ========================  ========================
-raw_data, output setup   -61.3, -44.6, -29.7       -6.6, -4.5, -3.4
-stage outputs, setup     -59.7, -44.4, -28.5       -5.6, -4.3, -2.6
-scan_out, setup          -55.7, -33.2, -17.3 (ok)  -5.6, -3.6, -2.6
-scan_in, hold            -56.3, -41.3, -27.3       -1.7, -1.1, -0.8
-=======================  ========================  ========================
-
-Every other group lies within 12.5 ps, and ``adc_rst_n`` is not compared
-for the reason given above for the top's raw resets.
-
-Cause
-~~~~~
 
 Every group off starts or ends at a register clocked through ``rx_clk`` or
 ``shadow_clk``. The lane's constraints put the core clock on all three
@@ -285,22 +275,83 @@ pins, so the timing view relates every such arc to ``core_clk`` and indexes
 its tables by the transition at that pin alone. The transition at the other
 two pins is then bounded: the early arcs take 0 ps there and the late arcs
 take 320 ps, the transition limit that the view also gives its outputs.
-``rx_clk`` sees about 25 ps in sign-off. On ``raw_data[0]`` at the slow corner,
-at its smallest load, the view gives 272.49 ps early and 347.05 ps late. The
-view-writing session with derates off gives 272.49 ps and 289.26 ps with
-0 ps at ``rx_clk`` and ``shadow_clk``, and 347.13 ps late with 320 ps there.
-The late clock of these registers therefore stands 57.4 to 58.0 ps too late
-at the slow corner, 41.5 to 42.0 ps at the typical and 26.9 to 27.4 ps at
-the fast corner, which falls on output setup and on input hold. Early arcs,
-input setup and output hold are unaffected, and so is every register on
-``core_clk`` (``fifo_overflow``, ``wr_pointer``).
+``rx_clk`` sees about 25 ps in sign-off. On ``raw_data[0]`` at the slow
+corner, at its smallest load, the view gives 272.49 ps early and 347.05 ps
+late. The view-writing session with derates off gives 272.49 ps and
+289.26 ps with 0 ps at ``rx_clk`` and ``shadow_clk``, and 347.13 ps late
+with 320 ps there. The late clock of these registers therefore stands 57.4
+to 58.0 ps too late at the slow corner, 41.5 to 42.0 ps at the typical and
+26.9 to 27.4 ps at the fast corner, which falls on output setup and on
+input hold. Early arcs, input setup and output hold are unaffected, and so
+is every register on ``core_clk`` (``fifo_overflow``, ``wr_pointer``).
 
-A trial view written from the same layout, extraction and constraints, with
-only the one clock split into a clock on each of the three pins (502 arcs
-on ``core_clk``, 206 on ``rx_clk`` and 6 on ``shadow_clk``), passed every
-group of the same comparison, as in the right column of the table. The
-lane's views were not changed, since the top is built and signed off with
-them.
+Fix
+~~~
+
+With a clock on each pin, the view writer relates each register to the pin
+that clocks it and indexes its arcs by the transition at that pin. The
+slow view's arcs, by related pin:
+
+==========================  ===================  ==========================
+arcs                        ``abstract-lane``    hand-off
+                            (``core_clk``)       (``core_clk``, ``rx_clk``,
+                                                 ``shadow_clk``)
+==========================  ===================  ==========================
+clock to output             238                  38, 198, 2
+setup and hold, each        235                  231, 3, 1
+pulse width and period      1 each               1 each on every pin
+==========================  ===================  ==========================
+
+The views are written from sign-off's parasitics rather than from the
+layout tool's extraction, which ``abstract-lane`` uses. Both were tried on
+the same layout and constraints. With the layout tool's extraction
+(``make views-lane views-check-lane`` with ``LANE_VIEW_SPEF`` set empty
+and ``VIEWS`` naming another folder, from 08:08 to 08:10 UTC on
+2026-12-21) every group passed, from -9.1 ps (``coef_swap`` input setup,
+slow corner) to +4.6 ps. With sign-off's
+parasitics every group lies within 1.7 ps. Those are kept, as for the top,
+and are also the SPEF files handed over.
+
+Result
+~~~~~~
+
+``make views`` on the layouts of release 1.1, from 08:10 to 08:15 UTC on
+2026-12-21, wrote every view of both levels and passed the comparison of
+both. The fast view handed over as the slow one failed first with 18
+groups off, as it must::
+
+    func   slow     max  output  raw_data                113.4      113.4      303.8          190.4       20.0  OFF
+    views against sign-off, tolerance 20 ps: 18 groups beyond or missing
+    views check: the fast view as the slow one fails as it must
+
+The lane's comparison then passed every group, from
+``build/views/tsc_lane/check/compare.txt``::
+
+    func   slow     max  output  raw_data                113.4      113.4      112.7           -0.8       20.0  ok
+    func   slow     min  input   scan                     85.7       85.6       85.0           -0.6       20.0  ok
+    views against sign-off, tolerance 20 ps: every group within
+
+=======================  ========================  ========================
+group                    before (ps), slow,        after (ps), same
+                         typical, fast             corners
+=======================  ========================  ========================
+raw_data, output setup   -61.3, -44.6, -29.7       -0.8, -0.7, -0.7
+stage outputs, setup     -59.7, -44.4, -28.5       -0.9, -0.5, -0.6
+scan_out, setup          -55.7, -33.2, -17.3       -1.7, -1.3, -1.1
+scan_in, hold            -56.3, -41.3, -27.3       -0.6, -0.6, -0.5
+scan_in, setup           -12.5, -7.2, -4.1         0.5, 0.5, 0.4
+coef_swap, setup         -9.1, -5.5, -3.9          0.8, 0.8, 0.8
+fifo status, hold        4.6, 2.7, 2.0             0.9, 0.5, 0.8
+=======================  ========================  ========================
+
+The table gives the view less the routed lane. Before the change 11 of
+these figures were beyond the tolerance of 20 ps (``scan_out`` setup at the
+fast corner was not). After it, every group of every corner lies between
+-1.7 and +0.9 ps. ``adc_rst_n`` reads 38.4 to 69.5 ps better in the view, as
+before, and is not compared. The delivered constraints name another
+reference register than sign-off's reading for 708 budgets at the slow and
+fast corners, at most 4.2 ps apart, and the check prints each pair as a
+note.
 
 Other databases of the top
 --------------------------

@@ -31,7 +31,8 @@ read_spef $views/${design}_$view.spef
 
 # timing view and abstract
 # The view is written from the mode's constraints without set_driving_cell,
-# which would add the driver's delay to every arc.
+# which would add the driver's delay to every arc. A LEF given in LEF is
+# handed over in place of a new abstract.
 if {$::env(MODEL_SDC) ne ""} {
   set source [open $::env(MODEL_SDC)]
   set model_sdc $views/check/${name}_model.sdc
@@ -48,6 +49,10 @@ if {$::env(MODEL_SDC) ne ""} {
   set_propagated_clock [all_clocks]
   write_timing_model -library_name $name $views/$name.lib
   if {$::env(MODE) eq "func" && $view eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    if {$::env(LEF) ne ""} {
+      file copy -force $::env(LEF) $views/$design.lef
+    } else {
+      write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    }
   }
 }
