@@ -584,7 +584,7 @@ function-lane:
 function-eco1: eco1-src
 	signoff run signoff/sagunto_tsc_eco1.toml --only lock,design,bench --out $(CI_OUT)-eco1 -j $(CI_JOBS)
 
-ci: test-model function-top function-lane place-lane equivalence-lane early-lane early-top \
+ci: test-model function-top function-lane function-eco1 place-lane equivalence-lane early-lane early-top \
   check-floorplan reset-check
 
 # ECOs on the released top
