@@ -256,3 +256,178 @@ Test plan, and their results stand in the run records.
        muxes' test inputs.
      - trunk report, sign-off timing of the lane in both modes, flat timing
        in ``shift``, scan shift simulation
+
+eco1 review
+-----------
+
+The eco1 change (``SWAP_CONTROL`` and the swap bound to the gap, Sagunto-TSC
+specification, section Revisions and ECOs) was reviewed in the same form.
+Rows E1 to E5 are the findings of the review made before the change was
+filed. Rows E6 to E10 are those of the review of the change as filed, worked
+edge by edge on the core clock against the interface, sections Coefficient
+swap timing and Requests that meet. That review confirmed the edges of the
+interface in a simulation of the RTL: with the retimed enable registered low
+at ``F``, the last ``rx_clk`` edge is at ``F + 16``, the last valid output
+frame is in the output register at ``F + 10`` and the swap acts at ``F + 18``;
+with the retimed enable registered high again at ``R = F + 17`` the swap acts
+at ``R + 1`` and the first ``rx_clk`` edge and the first valid frame in the
+FIFO output register come at ``R + 2``; gaps of 15 and 16 edges hold the swap.
+A configuration reset, a write of the field to 0 and a ``LOAD`` while a bound
+swap waits leave it bound, and a core reset drops it. The bench runs named
+below are those of eco1's patched bench; the eco1 sign-off run is that of
+release 1.2 (Sagunto-TSC release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - E1
+     - With ``swap_in_gap`` set and a swap waiting in mid-slot, a
+       configuration reset alone clears the field. A swap gated by the field
+       of the register file is then free and acts about seven cycles later
+       with the root gate open, so the frames of the slot mix sets.
+     - serious
+     - The field is copied into the core domain with each ``SWAP`` command,
+       and the copy binds that swap. Only a core reset clears the copy, so a
+       configuration reset or a later write of the field leaves a waiting
+       swap bound.
+     - bench run ``+test=coef`` (configuration reset alone while a bound swap
+       waits in mid-slot)
+   * - E2
+     - An ECO wire routed on M1, or a clock leaf routed below M4, lies
+       outside the flow's layer settings and its clock wire model, so the
+       ECO's timing and extraction no longer describe the layers that the
+       frozen top was closed on.
+     - minor
+     - The ECO routes with the flow's layer settings: signals on M2 to M7,
+       clocks from M4. The ECO record lists the layers of every new wire.
+     - the eco1 sign-off run (ECO record, layers of every new wire)
+   * - E3
+     - Goal bounds taken from the difference of two synthesized netlists fail
+       on the first repeater, tie cell or rerouted neighbour that the ECO
+       needs, or pass an ECO that did more than it should.
+     - minor
+     - Each bound is derived from the ECO script's own list of edits plus a
+       stated allowance.
+     - the eco1 sign-off run (its ``[frozen]`` table and goals)
+   * - E4
+     - One interface document must describe both revisions while the tree
+       builds both: a reader of the release 1.1 part cannot tell the ``ID``,
+       the register at 0x002C or the swap rule of the revision in hand.
+     - minor
+     - The interface ties ``ID``, the 0x002C row, the swap rule,
+       ``swap_pending`` and the eco1 rows of Requests that meet to their
+       revision (section Revisions); everything else holds for both.
+     - bench run ``+test=coef`` and ``+test=axi`` of each revision (``ID``,
+       0x002C answered SLVERR in release 1.1)
+   * - E5
+     - A configuration run in a copy of the tree under ``build/`` passes its
+       lock as not applicable, so the ECO is signed off without the check of
+       its limits against the top's.
+     - minor
+     - The eco1 configuration runs from the project's root with its design
+       file and inputs pointing into the patched copy.
+     - the eco1 sign-off run (lock, with its limits item passed)
+   * - E6
+     - A command written while a core reset stops ``cfg_clk`` can be lost.
+       The divider restarts one edge before the lanes and the top's units
+       leave reset, so a write frozen in its execute state runs at the first
+       ``cfg_clk`` edge while ``unit_rst_n`` is still low, and the
+       command strobes (toggle against its seen copy) are masked while the
+       seen copies move on. In simulation a ``LOAD`` write with a core reset
+       of 2 cycles asserted 1 or 2 cycles into it executed at cycle 1786 with
+       ``unit_rst_n`` low until 1787; the write was answered OKAY and the load
+       never ran. ``SWAP`` (with its copy of ``swap_in_gap``),
+       ``EST_START``, ``CAP_START`` and the W1C clear of ``STATUS`` are
+       lost the same way. A lost ``LOAD`` followed by a bound ``SWAP`` puts
+       the identity into service with ``load_busy`` and ``swap_pending``
+       low, against the interface's rule that a transfer held by a core
+       reset completes and sees the core domain as the reset left it. The
+       fault is in release 1.1 too.
+     - serious
+     - Fixed in eco1 with the second of two proposed fixes: the seen copies
+       of the ``LOAD``, ``SWAP``, ``EST_START`` and ``CAP_START`` toggles in
+       the core hold while the core domain alone is in reset, so a command
+       that arrives then acts once the reset ends. This leaves the clock
+       divider and the gate enables as they are. The first proposal, holding
+       the divider until the lanes leave reset, would have changed the
+       logic in front of the ``cfg_clk`` gate. The W1C clear of ``STATUS``
+       keeps its copy as it is, since a core reset clears those bits
+       anyway. Release 1.1 keeps the fault (a known risk of its release
+       note).
+     - bench run ``+test=resets``: a core reset at ten positions of a
+       ``LOAD``, ``EST_START``, ``CAP_START`` and ``SWAP`` write, from the
+       write waiting in its idle state to its response, each held command
+       acting after the reset. A held ``SWAP`` that reaches the core while
+       the root gate is still closed after the reset acts on identity sets
+       and cannot be told from a lost one at the ports.
+   * - E7
+     - The interface says that the field of the later ``SWAP`` binds a
+       merged swap. A swap requested with the field at 0 that waits for a
+       load acts as soon as the load engine is idle, in mid-slot, whether or
+       not a ``SWAP`` with the field at 1 is on its way. In simulation the
+       idle engine let it act at edge 1827 and the later ``SWAP`` reached the
+       core one cycle after; a command that reaches the core in the very
+       cycle in which the swap acts is taken into that swap and does not hold
+       it (by reading). Software that writes the field and ``SWAP`` again to
+       hold a waiting swap can get a slot of mixed sets.
+     - minor
+     - Interface text, row swap while a swap is pending: the later
+       ``SWAP``'s field binds the merged swap only if it reaches the core
+       before the swap acts; a swap requested with the field at 0 can act in
+       mid-slot at any edge until then. Written so. The RTL is left as it
+       is, because holding a swap for a command in the same cycle would
+       change the timing of swaps with the field at 0, which must stay as in
+       release 1.1.
+     - bench run ``+test=coef``: a ``SWAP`` with the field at 1 swept in
+       steps of one cfg cycle over the end of a load that a swap with the
+       field at 0 waits for, binding the swap before it acts and requesting a
+       second, bound swap after. The sweep does not reach a command in the
+       cycle in which the swap acts.
+   * - E8
+     - With ``tdd_rx_en`` held high, or with every transmit slot shorter than
+       17 edges of the retimed enable, the root gate never closes and a bound
+       swap waits for ever with ``swap_pending`` high. A ``LOAD`` written
+       meanwhile is then made active by that swap at the next gap. The
+       interface says only that the swap waits for a longer gap.
+     - minor
+     - Interface text, row for a short transmit slot: a bound swap acts only
+       in a gap of at least 17 edges; without one it waits until a ``SWAP``
+       with the field at 0 or a core reset; a ``LOAD`` written while it waits
+       is made active by it.
+     - bench run ``+test=coef``: a ``SWAP`` with the field at 0 releases a
+       waiting swap with the receive enable held high, and a ``LOAD`` written
+       while a bound swap waits is made active by it in the next long gap.
+   * - E9
+     - ``EST_START`` or ``CAP_START`` written after a bound ``SWAP`` counts
+       the rest of the running slot with the old sets and the later slots
+       with the new ones, so a corrected estimate meant for the new sets
+       mixes both. No row of the interface says when software may start.
+     - minor
+     - Interface row, eco1: estimation or capture while a bound swap waits:
+       they take the valid frames of the running slot with the old sets;
+       start them after ``swap_pending`` reads 0 to take only new sets.
+     - bench run ``+test=estimator``: a corrected estimate of 256 frames
+       started while a bound swap waits, with the gap inside it, and one
+       started after ``swap_pending`` reads 0. ``CAP_START`` while a bound
+       swap waits has no run.
+   * - E10
+     - After a configuration reset ``SWAP_CONTROL`` reads 0 while a waiting
+       swap stays bound, and ``swap_pending`` reads 1 for a swap that waits
+       for the load engine as for one that waits for the gap. Software that
+       restarts after the reset cannot tell whether the waiting swap will act
+       in mid-slot or in the gap.
+     - minor
+     - Not taken into eco1. The proposal, ``SWAP_CONTROL`` bit 1 RO
+       ``swap_bound`` (the core copy of the field while a swap is pending),
+       is a second register field that the change does not ask for.
+       Software that wrote ``SWAP`` knows the field that it wrote, and the
+       interface's row for a configuration reset while a bound swap waits
+       says that the swap stays bound. Listed as an open proposal.
+     - bench run ``+test=coef`` (field and bit 1 read after a configuration
+       reset while a bound swap waits), ``+test=axi`` (bit 1 read only)

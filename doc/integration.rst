@@ -15,6 +15,13 @@ connect, clock and test the macro. Figures come from the release layouts,
 built by ``make signoff`` at commit 00b6f77 (Sagunto-TSC release 1.1), unless
 another run is named.
 
+Two revisions of the top can be delivered. Release 1.1 is the frozen design.
+eco1 is release 1.1's routed top changed by an ECO (Sagunto-TSC interface,
+section Revisions): the same outline, pins, placement and clock tree, with
+77 cells added for ``SWAP_CONTROL`` and for commands held through a core
+reset. Software tells them apart by ``ID`` (0x54534301 and 0x54534302).
+Everything in this manual holds for both unless eco1 is named.
+
 Views
 -----
 
@@ -35,10 +42,14 @@ file                                contents
                                     read on the routed top at that corner
 ==================================  ==============================================
 
-The lane's views in ``build/views/tsc_lane/`` are those that the top was
-built with. The lane's timing view relates every arc of ``rx_clk`` and
-``shadow_clk`` to its ``core_clk`` pin, so it serves the top's flow and not
-the timing of a lane placed elsewhere.
+The lane's views in ``build/views/tsc_lane/`` give each of its three core
+clock pins a clock of its own, so a lane placed elsewhere is timed at each
+pin's own arrival. The top was built and signed off with the lane's
+abstract views, which relate every arc to the ``core_clk`` pin and are 27 to
+61 ps more pessimistic on the late arcs of ``rx_clk`` and ``shadow_clk``
+registers (run record Hand-off views, section Lane views). The ECO'd top's
+views are in ``build/views/sagunto_tsc_eco1/``, written and checked in the
+same way as release 1.1's.
 
 The timing views were written with the clock trees built and without the
 inputs' driving cell. Their arcs carry no derate, although the constraints
@@ -312,6 +323,10 @@ top    17     553     0
 top    18     630     2
 top    19     613     3
 =====  =====  ======  =======
+
+In eco1 chain 17 holds 554 flops and chain 19 holds 614, since each takes
+one of the ECO's two registers (Sagunto-TSC specification, section
+Revisions and ECOs).
 
 The figures are those of the Layout flow, section Scan chains. ASAP7's scan
 flop has only an inverted output, so a bit's polarity at ``scan_out``

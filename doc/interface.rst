@@ -6,6 +6,18 @@ of its lane partition ``tsc_lane``, and every register of the AXI4-Lite port.
 Times are in core clock cycles (1.000 ns) unless a clock is named. Samples and
 coefficients are two's complement. Bit 0 is the least significant bit.
 
+Revisions
+---------
+
+The same tree builds two revisions of ``sagunto_tsc``. Release 1.1 is the
+frozen design. eco1 is release 1.1 with one functional change, made as an
+ECO on its routed top: the ``SWAP_CONTROL`` field, which can hold a swap
+until the root gate is closed. The lane is the same in both. Where the two
+differ, this manual marks the text with the revision: ``ID``, the register at
+0x002C, the swap rule in section Coefficient swap timing, ``swap_pending``
+and the rows of section Requests that meet that name eco1. Everything else
+holds for both.
+
 Frames and samples
 ------------------
 
@@ -238,6 +250,13 @@ reset                      effect
                            clear until the next start. SRAM contents are kept. The
                            FIFO writers run on. After the reset the read side
                            restarts by the start rule, with no adc reset.
+                           In eco1 a ``LOAD``, ``SWAP``, ``EST_START`` or
+                           ``CAP_START`` whose write the reset held before
+                           it executed acts once the reset ends; in release
+                           1.1 it can be lost. A command whose write had
+                           executed before ``cfg_clk`` stopped has reached
+                           the core and is abandoned by the reset, as every
+                           load, swap, capture and estimation in progress.
 ``adc_rst_n`` alone        Resets the capture registers and FIFO write sides
                            of all channels. The core domain sees the reset
                            through its own synchronizer, drops
@@ -250,7 +269,8 @@ reset                      effect
                            while the reset lasts. A transfer in flight is
                            lost. The core domain keeps running with the
                            configuration it had, so a load, capture or
-                           estimation that has started completes.
+                           estimation that has started completes, and in
+                           eco1 a swap bound to the gap stays bound.
 ``tx_rst_n`` alone         Clears both pass-through stages. ``dac_out`` is
                            zero from at most four ``tx_clk`` edges after
                            ``tx_rst_n`` falls until at least two edges after
@@ -382,6 +402,40 @@ and 3 reach back ``B`` frames, output frames use only new sets from
 ``g + B2 + B3`` on (``g + 2`` with 8 taps). The frames in between mix old
 and new sets in a fixed, lane-independent way.
 
+In release 1.1, and in eco1 with ``swap_in_gap`` at 0 when the swap was
+requested, a swap acts as soon as it is due: requested, with the load engine
+idle and no load pending. The frames of a receive slot can then mix sets as
+above.
+
+Swap in the gap (eco1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``swap_in_gap`` (``SWAP_CONTROL`` bit 0) at 1 when ``SWAP`` is written,
+the swap acts only while the root gate is closed. Edges are counted on the
+core clock:
+
+* The field is copied into the core domain with each ``SWAP`` command, and
+  the copy binds that swap. Only a core reset clears the copy. A later write
+  of the field, or a configuration reset, does not change a swap that
+  waits.
+* A bound swap acts at the first edge ``e`` at which it is due and at which
+  the root gate passes no ``rx_clk`` edge at ``e - 1`` or at ``e``. The
+  active sets switch at ``e`` (``coef_swap`` is high before ``e``).
+* If the retimed receive enable is registered low at edge ``F`` after a
+  slot, the last ``rx_clk`` edge of the slot is at ``F + 16`` and the
+  earliest swap edge is ``F + 18``. A gap needs the retimed enable low at
+  17 edges, ``F`` to ``F + 16``, before a swap can act in it.
+* If the retimed enable is registered high again at edge ``R``, the first
+  ``rx_clk`` edge of the next slot is at ``R + 2``. A swap can act at
+  ``R + 1`` at the latest; one that is not due by then waits for the next
+  gap.
+* Every valid output frame of a receive slot is therefore computed with one
+  group of sets: the old one in the slots before the swap and the new one in
+  every later slot. The last valid frame of a slot reaches the output
+  register by ``F + 14``, and the first valid frame of the next slot reaches
+  stage 1 after the swap edge.
+* ``swap_pending`` stays high while a bound swap waits.
+
 Register map
 ------------
 
@@ -397,7 +451,8 @@ while ``s_axi_rvalid`` is low.
 =======  ================  ====  ============================================
 offset   name              type  fields
 =======  ================  ====  ============================================
-0x0000   ``ID``            RO    0x54534301
+0x0000   ``ID``            RO    0x54534301 in release 1.1, 0x54534302 in
+                                 eco1
 0x0004   ``STATUS``        RO/   see below
                            W1C
 0x0008   ``TAPS``          RO    [3:0] taps per FIR; [8] 1 when a set takes
@@ -411,6 +466,10 @@ offset   name              type  fields
 0x0024   ``LOAD``          WO    [7:0] base word: loads every shadow set
                                  from the table
 0x0028   ``SWAP``          WO    requests a coefficient swap
+0x002C   ``SWAP_CONTROL``  RW    eco1 only (release 1.1: not listed, SLVERR):
+                                 [0] ``swap_in_gap``, 1: a swap requested
+                                 while it is 1 acts only with the root gate
+                                 closed (section Coefficient swap timing)
 0x0030   ``EST_CONTROL``   RW    [4:0] ``N``, 4 to 16 (other values act as
                                  the nearest); [8] source, 0 raw, 1 corrected
 0x0034   ``EST_START``     WO    starts an estimation of ``2^N`` frames
@@ -439,7 +498,8 @@ bits     name                type  meaning
 24       ``align_error``     W1C   pointer spread above 2 at a start
 25       ``started``         RO    the read side runs
 26       ``load_busy``       RO    a load or a table write is in progress
-27       ``swap_pending``    RO    a swap waits for the load engine
+27       ``swap_pending``    RO    a swap waits for the load engine, or
+                                   in eco1 for the root gate to close
 28       ``cap_busy``        RO    a capture is in progress
 29       ``cap_done``        RO    a capture has completed since its start
 30       ``est_busy``        RO    an estimation is in progress
@@ -476,7 +536,46 @@ load during a load             The second load waits and runs after the
                                first; ``LOAD`` holds one pending request,
                                and a later ``LOAD`` replaces its base. A
                                swap waits for a pending load too.
-swap while a swap is pending   The requests merge into one swap.
+swap while a swap is pending   The requests merge into one swap. In eco1
+                               the ``swap_in_gap`` value of the later
+                               ``SWAP`` binds the merged swap if that
+                               command reaches the core before the swap
+                               acts. A swap requested with the field at 0
+                               can act in mid-slot at any edge until then,
+                               and a command that reaches the core in the
+                               cycle in which the swap acts is taken into
+                               it.
+eco1: ``SWAP`` while a bound   The requests merge. A later ``SWAP`` with the
+swap waits for a gap           field at 1 keeps the swap waiting for the
+                               gap; one with the field at 0 lets it act as
+                               soon as it is due, in mid-slot.
+eco1: ``LOAD`` while a bound   The swap waits for the load as in release 1.1
+swap waits                     (every set new), and then for the gap.
+eco1: ``swap_in_gap`` written  The waiting swap stays bound and acts in the
+0 while a bound swap waits     gap. The new value binds the next ``SWAP``.
+eco1: core reset while a       The swap is dropped: ``swap_pending`` and the
+bound swap waits               core copy of the field clear, and the active
+                               sets reset to the identity.
+eco1: configuration reset      ``SWAP_CONTROL`` reads 0 after the reset, but
+alone while a bound swap       the swap stays bound and acts in the gap.
+waits
+eco1: a transmit slot shorter  The root gate does not close, so the swap does
+than the root gate's delay     not act in that gap: the retimed enable must
+                               be low at 17 edges (16 cycles of the gate's
+                               delay and one of its enable register). The
+                               swap waits for a longer gap. Without one it
+                               waits until a ``SWAP`` with the field at 0 or
+                               a core reset, and a ``LOAD`` written while it
+                               waits is made active by it.
+eco1: ``EST_START`` or         The estimation or capture takes the valid
+``CAP_START`` while a bound    frames of the running slot with the old sets
+swap waits                     and those of later slots with the new ones.
+                               To take only new sets, start it once
+                               ``swap_pending`` reads 0.
+eco1: the receive enable       With the retimed enable registered high at
+rising in the cycle in which   ``R``, a swap acts at ``R + 1`` at the latest.
+the swap would act             One that would act at ``R + 2`` or later
+                               waits, and the whole slot uses the old sets.
 capture write against an AXI   The capture write takes the SRAM; the read
 read of that capture           waits for the next free cycle (at most two
                                cycles). It returns the word as stored then.

@@ -17,6 +17,10 @@ an AXI4-Lite register port, and carries an unrelated 256-bit transmit bus
 across the block. It runs in two modes, ``func`` and ``shift`` (full scan
 with all clock gates forced open).
 
+The tree builds two revisions of the top. Release 1.1 is the frozen
+design. eco1 adds one functional change to it, made as an ECO on release
+1.1's routed top (section Revisions and ECOs). The lane is the same in both.
+
 The ports, registers, lane timing and the outcome of requests that meet are
 defined in the Sagunto-TSC interface, which is binding where the two
 documents differ. Figures marked planned are cell counts of the plan and
@@ -264,6 +268,21 @@ cycles before it reports idle, and ``load_busy`` covers the whole time. A
 swap requested during a load waits for the idle engine, so all sets that it
 makes active are new. The order of the other requests that can meet is given
 in the Sagunto-TSC interface, section Requests that meet.
+
+In release 1.1 a swap acts as soon as the load engine is idle, so the frames
+of one receive slot can mix old and new sets. eco1 adds ``SWAP_CONTROL``
+(0x002C) with the field ``swap_in_gap``. A ``SWAP`` written while the field
+is 1 binds its swap to the gap between slots: the swap acts only at an edge
+at which the root gate is closed and stays closed, so every valid output
+frame of a slot uses one group of sets. The field is copied into the core
+domain with each ``SWAP`` command and only a core reset clears the copy, so
+neither a configuration reset nor a write of the field can release a waiting
+swap in mid-slot. The swap needs the root gate's enable register and its
+demand, both on the ungated core clock in the gate hub, and adds no logic to
+``coef_swap``'s path into the lanes. ``ID`` reads 0x54534302 in eco1. The
+edges and every request that can meet a waiting swap are given in the
+Sagunto-TSC interface, sections Coefficient swap timing and Requests that
+meet.
 
 Capture and estimator
 ---------------------
@@ -618,7 +637,13 @@ Core reset alone
 The divider stops and holds ``cfg_clk`` and ``cfg_clk_out`` low, so the
 register file and the AXI master freeze with their state. An AXI transfer that
 was in progress completes once the clock returns and sees the core domain as
-the reset left it. In mid-traffic all core registers reset at once. Frames in
+the reset left it. ``cfg_clk`` returns one core cycle before the units leave
+reset, so in release 1.1 a ``LOAD``, ``SWAP``, ``EST_START`` or
+``CAP_START`` written by such a transfer can be lost while the write is
+answered OKAY. In eco1 each command's seen copy in the core holds while the
+core domain alone is in reset, so such a command acts once the reset ends.
+A command whose write executed before ``cfg_clk`` stopped is abandoned by
+the reset like any other in progress. In mid-traffic all core registers reset at once. Frames in
 flight in the stages are dropped, the active and shadow sets return to the
 identity, and a load, a pending swap, a capture or an estimation is abandoned.
 ``dout_valid`` falls and ``dout_data`` goes to zero. The SRAMs have no reset,
@@ -694,6 +719,42 @@ lane's hold analysis sees the true difference between the pins. Both are
 planned for the scan stitching step and are not built yet. The scan shift
 simulation and the flat timing in ``shift`` cover them.
 
+Revisions and ECOs
+------------------
+
+A change to a frozen design is made as an ECO on its routed top, not as a
+new build, and is signed off on its own:
+
+* The frozen design's RTL, scripts and make targets stay as they are, so
+  ``make`` still rebuilds its databases, and its sign-off record shows the
+  same figures.
+* The ECO's RTL and test change is a patch in ``eco/NAME/``, which ``make``
+  applies to a copy of the tree under ``build/``. The patched RTL is
+  synthesized again as the reference for equivalence.
+* The ECO script runs on the frozen top's final routed database (after the
+  clock trim stage). It adds cells in free sites beside the logic that they
+  join, moves no cell of the start database, removes only cells that the
+  change leaves without a function, and routes the nets that it touches
+  incrementally with the flow's layer settings and wire model (signals M2 to
+  M7, clocks from M4). Fill and GDS follow.
+* A new register is a scan flop on one of the top's chains.
+* The ECO has its own sign-off configuration with the top's limits, a
+  ``[frozen]`` table whose start is the frozen routed top as ``make``
+  rebuilds it, and the ECO's own targets (cells added, removed and resized,
+  nets rerouted) as goals, each bound derived from the script's list of
+  edits and a stated allowance.
+* The project's checks (scan shift, the four-state reset check, flat timing
+  and the clock report, the trunk report, the floorplan and SLVT checks) run
+  on the ECO's top as on the frozen one.
+
+eco1 is the first such change (section Coefficients, load and swap, and
+the fix of section Core reset alone). It adds two registers,
+``SWAP_CONTROL``'s field on ``cfg_clk`` and its core copy on the core clock.
+Each joins one of the top's chains just ahead of a flop of its own clock
+region, so the chain on ``scan_in[17]`` grows from 553 to 554 flops and the
+one on ``scan_in[19]`` from 613 to 614. The other chains keep their
+lengths.
+
 Targets
 -------
 
@@ -745,7 +806,10 @@ run                      checks
                          of ``dout_valid``, capture reads during a slot
 ``+test=coef``           table writes, loads, a swap swept through a load to its
                          final set, merged swaps, all lanes switching on one
-                         frame
+                         frame; in eco1 also a swap held to the gap over
+                         random slot and gap lengths, every valid frame
+                         against the model with one set, and each request of
+                         the interface that meets a waiting swap
 ``+test=estimator``      all accumulators, both sources, estimates across
                          receive slots
 ``+test=capture``        512 frames, raw and corrected samples of one frame in

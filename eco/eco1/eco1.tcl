@@ -311,12 +311,6 @@ foreach name $seen_registers {
 splice $write_strobe0 SI eco1_field_n
 splice $swap_seen SI eco1_bound_n
 
-note "eco1: [llength $added] cells added, [llength $new_nets] nets added"
-foreach inst $added {
-  lassign [inst_center $inst] x y
-  note [format "  %-40s %-22s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
-    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
 
 # legalize the new cells with every other cell locked
 set locked {}
@@ -334,11 +328,15 @@ detailed_placement -max_displacement {40 20} -report_file_name $::env(REPORTS_DI
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+note "eco1: [llength $added] cells added, [llength $new_nets] nets added"
 set farthest 0
 foreach inst $added {
   lassign [dict get $anchors [$inst getName]] ax ay
   lassign [inst_center $inst] x y
-  set farthest [expr {max($farthest, abs($x - $ax) + abs($y - $ay))}]
+  set moved [expr {abs($x - $ax) + abs($y - $ay)}]
+  set farthest [expr {max($farthest, $moved)}]
+  note [format "  %-40s %-22s at %8.3f %8.3f, %6.3f um from its anchor" [$inst getName] \
+    [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$moved / 1000.0}]]
 }
 note [format "eco1: new cells legalized at most %.3f um from their anchors" [expr {$farthest / 1000.0}]]
 filler_placement $::env(FILL_CELLS)
