@@ -397,11 +397,13 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run signoff/tsc_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	date -u +"lane signed off %F %T UTC"; \
 	signoff run signoff/sagunto_tsc.toml -j $(SIGNOFF_TOP_CORES) > $(SIGNOFF_LOGS)/sagunto_tsc.log 2>&1 & top=$$!; \
 	signoff run signoff/sagunto_tsc_eco1.toml -j $(SIGNOFF_TOP_CORES) > $(SIGNOFF_LOGS)/sagunto_tsc_eco1.log 2>&1 & eco1=$$!; \
 	wait $$top || status=1; \
 	wait $$eco1 || status=1; \
 	cat $(SIGNOFF_LOGS)/sagunto_tsc.log $(SIGNOFF_LOGS)/sagunto_tsc_eco1.log; \
+	date -u +"tops signed off %F %T UTC"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || { echo "project check $$check: FAIL"; status=1; }; \
 	done; \
@@ -493,7 +495,11 @@ $(FLAT)/%.log: scripts/flat_timing.tcl $(call FLAT_SEQ_LIBS,SS) $(call FLAT_SEQ_
 
 flat-sessions: $(FLAT_SESSIONS:%=$(FLAT)/%.log)
 
-flat-timing: flat-sessions
+# two sessions at a time, each on one thread
+FLAT_JOBS ?= 2
+
+flat-timing:
+	$(MAKE) -j $(FLAT_JOBS) flat-sessions
 	status=0; \
 	for session in $(FLAT_SESSIONS); do \
 	  cat $(FLAT)/timing_$$session.txt || status=1; \

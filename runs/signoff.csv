@@ -15,6 +15,22 @@ sagunto_tsc,setup_slack_ns,0.023962
 sagunto_tsc,synth_cells,10815
 sagunto_tsc,timed_endpoints,13922
 sagunto_tsc,wire_length_um,450851
+sagunto_tsc_eco1,bench_cycles,4111
+sagunto_tsc_eco1,bench_latency_cycles,20
+sagunto_tsc_eco1,bench_samples_per_cycle,8
+sagunto_tsc_eco1,cell_area_um2,3266.88
+sagunto_tsc_eco1,core_area_um2,75293.5
+sagunto_tsc_eco1,die_area_um2,76701.2
+sagunto_tsc_eco1,excepted_endpoints,16
+sagunto_tsc_eco1,exceptions,8
+sagunto_tsc_eco1,hold_slack_ns,0.009486
+sagunto_tsc_eco1,max_delays_ns,1
+sagunto_tsc_eco1,period_ns,1
+sagunto_tsc_eco1,power_mw,97.4968
+sagunto_tsc_eco1,setup_slack_ns,0.023959
+sagunto_tsc_eco1,synth_cells,10896
+sagunto_tsc_eco1,timed_endpoints,13930
+sagunto_tsc_eco1,wire_length_um,452361
 tsc_lane,bench_cycles,4111
 tsc_lane,bench_latency_cycles,20
 tsc_lane,bench_samples_per_cycle,8
