@@ -126,7 +126,7 @@ eco1-picture: $(ECO1_RESULTS)/6_final.gds
 	$(call run-picture,flow/scripts/eco_picture.tcl,$(ECO1_REPORTS)/picture.log,DEF_FILE=$(ECO1_RESULTS)/6_final.def \
 	  LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef" \
 	  IMAGE=runs/sagunto_tsc_eco1.png ZOOM_IMAGE=runs/sagunto_tsc_eco1_cells.png IMAGE_WIDTH=1200 ECO_PREFIX=eco1_ \
-	  ECO_REGISTERS='u_axi.swap_in_gap$$_SDFFE_PP0P_ u_coef_table.swap_gap_bound$$_DFFE_PP_' ECO_CELLS=67)
+	  ECO_REGISTERS='u_axi.swap_in_gap$$_SDFFE_PP0P_ u_coef_table.swap_gap_bound$$_DFFE_PP_' ECO_CELLS=77)
 
 # hand-off views of the ECO'd top, written from its sign-off's parasitics and
 # compared with its sign-off, as for release 1.1's top

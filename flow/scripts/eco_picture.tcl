@@ -31,32 +31,39 @@ if {[llength $marked] != $::env(ECO_CELLS)} {
   utl::error FLW 970 "[llength $marked] cells of the ECO found, expected $::env(ECO_CELLS)"
 }
 
-# the ECO's cells, circled on the whole top
-set x0 [tcl::mathfunc::min {*}[lmap box $marked {$box xMin}]]
-set y0 [tcl::mathfunc::min {*}[lmap box $marked {$box yMin}]]
-set x1 [tcl::mathfunc::max {*}[lmap box $marked {$box xMax}]]
-set y1 [tcl::mathfunc::max {*}[lmap box $marked {$box yMax}]]
+# a marker on each of the ECO's cells, which are too small to see at the
+# scale of the whole top
+foreach box $marked {
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  add_label -position [list $x $y] -anchor center -color red -size 12 "+"
+}
 foreach control {Shape\ Types/Routing/* Nets/Power Nets/Ground Instances/Physical/*
   Blockages/* Misc/Instances/Names Misc/Instances/Pins Misc/Instances/Blockages Misc/Regions} {
   gui::set_display_controls $control visible false
 }
 
 set die [$block getDieArea]
-set area [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {microns $dbu}]
-lassign $area dx0 dy0 dx1 dy1
+lassign [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {microns $dbu}] dx0 dy0 dx1 dy1
 set pixel [expr {($dx1 - $dx0) / ($::env(IMAGE_WIDTH) - 20.0)}]
-add_label -position [list [microns $x0] [expr {[microns $y1] + 4.0}]] -anchor "bottom left" \
-  -color red -size 14 "eco1: [llength $marked] cells"
 add_label -position [list $dx0 [expr {$dy1 + 20 * $pixel}]] -anchor "bottom left" -color white -size 12 \
-  "red: cells of the ECO, yellow: its two registers, blue: lanes and SRAMs, green: other cells"
+  "+ and red: the [llength $marked] cells of the ECO, yellow: its two registers, blue: lanes and SRAMs, green: other cells"
 file delete $::env(IMAGE)
 save_image -area [list [expr {$dx0 - 10 * $pixel}] [expr {$dy0 - 10 * $pixel}] \
   [expr {$dx1 + 10 * $pixel}] [expr {$dy1 + 40 * $pixel}]] -width $::env(IMAGE_WIDTH) $::env(IMAGE)
 
-# and the region around them, closer
-set margin 12.0
-set zoom [list [expr {[microns $x0] - $margin}] [expr {[microns $y0] - $margin}] \
-  [expr {[microns $x1] + $margin}] [expr {[microns $y1] + $margin}]]
+# close up on the cells within 30 um of their median, the bulk of the edit
+set xs [lsort -real [lmap box $marked {microns [expr {([$box xMin] + [$box xMax]) / 2}]}]]
+set median [lindex $xs [expr {[llength $xs] / 2}]]
+set near [lmap box $marked {
+  expr {abs([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $median) < 30.0 ? $box : [continue]}
+}]
+set margin 6.0
+set zoom [list [expr {[microns [tcl::mathfunc::min {*}[lmap box $near {$box xMin}]]] - $margin}] \
+  [expr {[microns [tcl::mathfunc::min {*}[lmap box $near {$box yMin}]]] - $margin}] \
+  [expr {[microns [tcl::mathfunc::max {*}[lmap box $near {$box xMax}]]] + $margin}] \
+  [expr {[microns [tcl::mathfunc::max {*}[lmap box $near {$box yMax}]]] + $margin}]]
+gui::set_display_controls Misc/Instances/Names visible true
 file delete $::env(ZOOM_IMAGE)
 save_image -area $zoom -width $::env(IMAGE_WIDTH) $::env(ZOOM_IMAGE)
 foreach image [list $::env(IMAGE) $::env(ZOOM_IMAGE)] {
