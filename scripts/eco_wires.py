@@ -9,6 +9,7 @@ in the start DEF as well, since the flow routes its own leaves the same way.
 
 import argparse
 import collections
+import os
 import re
 import sys
 import tempfile
@@ -124,6 +125,7 @@ def main():
     except Unreadable as error:
         sys.exit(f"eco wires: {error}")
     with open(args.output, "w") as output:
+        output.write(f"written by scripts/eco_wires.py (make eco1-wires) from {os.path.relpath(args.final)}\n")
         output.write("\n".join(lines) + "\n")
     print(lines[-1])
     for fault in faults:
