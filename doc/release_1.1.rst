@@ -128,3 +128,18 @@ left as they are:
   levels, covers the lanes inside the top.
 * The SRAMs have typical views only, so every figure that rests on them is
   an estimate.
+
+Found after the release:
+
+* A ``LOAD``, ``SWAP``, ``EST_START`` or ``CAP_START`` whose write a core
+  reset held can be lost while the write is answered OKAY, because
+  ``cfg_clk`` returns one core cycle before the units leave reset
+  (Sagunto-TSC design review, row E6). Release 1.2 (eco1) fixes it; release
+  1.1 keeps it. Software on release 1.1 should repeat such a command after
+  a core reset.
+* The lane's timing views were compared with its sign-off for release 1.2:
+  11 groups were 27 to 61 ps pessimistic on the late arcs of ``rx_clk`` and
+  ``shadow_clk`` registers, because the lane's model puts one clock on its
+  three core pins. The hand-off views of the lane are now written with a
+  clock for each pin (run record Hand-off views, section Lane views); the
+  abstract that release 1.1's top was built with is unchanged.
