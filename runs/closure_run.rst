@@ -50,6 +50,23 @@ Its lane is the lane of 7800798, figure for figure. Its top took setup
 and 450,851 um of wire, which ``runs/signoff.csv`` now holds. Release 1.1
 is made from these layouts (Sagunto-TSC release 1.1).
 
+A fourth, on the same day, built release 1.2 with eco1 (run record eco1):
+
+=========  ============  =====================================================
+commit     run (UTC)     outcome
+=========  ============  =====================================================
+41e0540    08:46-11:23   release 1.1's layouts again, then eco1 on the routed
+                         top: ``SIGNOFF PASS tsc_lane: 27 passed``,
+                         ``SIGNOFF PASS sagunto_tsc: 30 passed`` and
+                         ``SIGNOFF PASS sagunto_tsc_eco1: 31 passed``; every
+                         project check passed on both tops
+=========  ============  =====================================================
+
+Its lane and top are release 1.1's: every figure equals the recorded one,
+and the top's DEF is the same file as that of 00b6f77. The top now counts
+30 checks, since ``record`` compares its figures instead of writing them.
+Release 1.2 is made from these layouts (Sagunto-TSC release 1.2).
+
 Both earlier runs built the same lane, with the same figures as the lane of commit
 b51da9e, and the run of 7800798 built the same top as the layout of commit
 83f9679: every figure that it wrote to ``runs/signoff.csv`` equals the one

@@ -37,6 +37,13 @@ The first line is the slow corner's least setup slack, the second the fast
 corner's least hold slack, over the four lanes (76.8 and 97.7 ps in
 release 1.0). Every lane switches on the same edge. Closed.
 
+eco1 adds logic only in front of the swap register, not behind it. Flat
+timing of the ECO'd top in the run of release 1.2 (``make
+eco1-swap-paths``) gives every lane's least setup and hold within 0.1 ps of
+release 1.1's at both corners; the least is still 85.7 ps of setup into
+``u_lane0`` at the slow corner and 95.9 ps of hold into ``u_lane2`` at the
+fast corner (Sagunto-TSC release 1.2, section Swap strobe into the lanes).
+
 Pass-through against the trunk and the exchange buses
 -----------------------------------------------------
 

@@ -111,3 +111,77 @@ THREADS=8 SIGNOFF_CORES=8`` of commit 00b6f77, run from a clean clone from
    PASS  record       18 of 18 items passed, 0 s
    figures: ... die_area_um2=76701 core_area_um2=75293 cell_area_um2=3260.8 power_mw=97.492 period_ns=1 setup_slack_ns=0.023962 hold_slack_ns=0.009482 ...
    SIGNOFF PASS sagunto_tsc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.2
+-----------
+
+Excerpts of the logs of release 1.2 (Sagunto-TSC release 1.2). The layouts
+and sign-off outputs are those of ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8 SIGNOFF_CORES=8`` of commit 41e0540, run from a clean clone from
+08:46 to 11:23 UTC on 2026-12-21.
+
+.. code-block:: text
+
+   sign-off started 2026-12-21 08:46:07 UTC
+   eco1: 77 cells added, 77 nets added
+   eco1: new cells legalized at most 7.965 um from their anchors
+   eco1: 122 nets routed again
+   SIGNOFF PASS tsc_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   lane signed off 2026-12-21 09:20:58 UTC
+   SIGNOFF PASS sagunto_tsc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  frozen       7 of 7 items passed, 272 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS sagunto_tsc_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   tops signed off 2026-12-21 10:18:55 UTC
+   SCAN SHIFT PASS: 4 chains
+   SCAN SHIFT PASS: 20 chains
+   trunk report, slow corner: every target met
+   trunk report, fast corner: every target met
+   timing result: PASS          (func slow, func fast, shift slow, shift fast)
+   clock result: PASS           (slow, fast)
+   reset broken: fails as it must
+   all checks passed            (lane, top)
+   slvt share 9.5% (at most 32%): PASS
+   slvt share 0.5% (at most 32%): PASS
+   eco wires: a wire moved onto M1 fails as it must (eco1_net_bound_d has wire on M1)
+   122 nets, 77 of them new; wire segments M2:643 M3:648 M4:224 M5:110 M6:53 M7:14
+   SCAN SHIFT PASS: 20 chains   (eco1)
+   trunk report, slow corner: every target met
+   trunk report, fast corner: every target met
+   timing result: PASS          (eco1: func slow, func fast, shift slow, shift fast)
+   clock result: PASS           (eco1: slow, fast)
+   swap paths: a report without the section fails as it must
+   least slack after: 85.7 ps
+   reset broken: fails as it must
+   all checks passed            (eco1)
+   slvt share 0.5% (at most 32%): PASS
+   sign-off ended 2026-12-21 11:22:58 UTC
+
+``signoff run signoff/tsc_lane.toml --release -j 3``, from 09:23:17 to
+10:18:24 UTC, while the tops' whole runs went on:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 886 s
+   PASS  drc          3 of 3 items passed, 3133 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... die_area_um2=8050 core_area_um2=7638.2 cell_area_um2=4626.2 power_mw=11.555 period_ns=1 setup_slack_ns=0.048912 hold_slack_ns=0.016067 ...
+   SIGNOFF PASS tsc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``signoff run signoff/sagunto_tsc_eco1.toml --release -j 6``, from 10:22:24
+to 11:12:26 UTC, beside the project checks:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 164 s
+   PASS  slack        36 of 36 items passed, 195 s
+   PASS  equiv        6 of 6 items passed, 199 s
+   PASS  mutants      2 of 2 items passed, 2441 s
+   PASS  drc          3 of 3 items passed, 2995 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=3267.7 wire_length_um=4.5242e+05 power_mw=97.497 period_ns=1 setup_slack_ns=0.023949 hold_slack_ns=0.009482 ...
+   SIGNOFF PASS sagunto_tsc_eco1: 31 passed; not applicable: antenna, rebuilt, faults

@@ -26,3 +26,4 @@ final-2,sagunto_tsc,gds,20.04,0,13.76,0,0,,hook buffers at the pin; tdd_rx_en am
 release,sagunto_tsc,gds,20.06,0,13.76,0,0,,make signoff of commit 7800798 from a clean clone: the layout of commit 83f9679 again; whole sign-off PASS; lane pin windows missed (16)
 trim,sagunto_tsc,gds,20.06,0,13.76,0,0,,clock trim stage (commit f5ab12d): every lane pin window met; flat hold -5.0 ps inside lane 1 at the fast corner; stage taken out
 release-1.1,sagunto_tsc,gds,20.06,0,13.76,0,0,,make signoff of commit 00b6f77 from a clean clone: the release layout with the clock trim (core_clk paired with shadow_clk); whole sign-off PASS; every lane pin window met; flat hold +2.5 ps
+release-1.2,sagunto_tsc_eco1,gds,20.06,0,13.76,0,0,,make signoff of commit 41e0540 from a clean clone: eco1 on release 1.1's routed top (77 cells added; none moved; 122 nets routed again); whole sign-off PASS; every lane pin window met; flat hold +2.8 ps

@@ -365,3 +365,15 @@ same name with ``_broken`` appended. The release top keeps ``build/views/sagunto
 another name, from 07:58 to 08:01 UTC on 2026-12-21, it wrote every view,
 the references' arrivals, the port slacks and both comparison reports
 exactly as ``make views`` did.
+
+Release 1.2
+-----------
+
+``make views`` ran on the layouts and sign-off outputs of release 1.2
+(``make signoff`` of commit 41e0540) from 11:24 to 11:29 UTC on
+2026-12-21, with ``THREADS=8``. It wrote the views of the lane, of release
+1.1's top and of the ECO'd top (``build/views/sagunto_tsc_eco1``), and each
+comparison first failed on its bad input (31, 18 and 31 groups off) and
+then passed every group. The largest differences were the AXI inputs'
+-65.5 ps against their widened tolerance of 100.7 ps (release 1.1's top)
+and 100.6 ps (eco1), and -1.7 ps on the lane's scan outputs.
