@@ -51,7 +51,9 @@ Excerpts of the logs stand in the run record Release runs.
 Release 1.1's top came out of this run with the figures of release 1.1,
 and its DEF is the same file, byte for byte, as that of the run of release
 1.1. The ECO'd top's DEF is the same as that of an earlier run of the
-ECO at four threads.
+ECO at four threads. The commits after 41e0540 change documents, the tools'
+notes, the ECO picture and the first line of the ECO's wire list; none
+changes what ``make signoff`` builds or checks.
 
 Figures
 -------
