@@ -798,7 +798,9 @@ run                      checks
 ``+test=resets``         core, adc, configuration and tx resets alone in
                          mid-traffic, an access in the first cycle after each,
                          alignment of every channel and latency against the
-                         first start
+                         first start; in eco1 also each reset alone while a
+                         bound swap waits, and a core reset swept over the
+                         write of each command
 ``+test=pulses``         one-cycle core, adc and tx resets, the shortest
                          configuration reset, core and configuration resets
                          released together
@@ -811,11 +813,13 @@ run                      checks
                          against the model with one set, and each request of
                          the interface that meets a waiting swap
 ``+test=estimator``      all accumulators, both sources, estimates across
-                         receive slots
+                         receive slots; in eco1 also an estimate across a
+                         bound swap
 ``+test=capture``        512 frames, raw and corrected samples of one frame in
                          each entry, reads against capture writes
 ``+test=axi``            the register map, strobes, W1C bits, SLVERR, a read
-                         and a write in the same cycle, back-pressure
+                         and a write in the same cycle, back-pressure; in
+                         eco1 ``SWAP_CONTROL`` and ``ID`` 0x54534302
 ``+test=passthrough``    ``dac_out`` two cycles after ``dac_in``, tx resets
 ``+test=fifo_start``     random adc phases and start offsets within the
                          converter contract
