@@ -93,16 +93,17 @@ again, from the routed DEF, and fails on a wire segment below M2 or above
 M7 (vias down to a pin aside). It was seen to fail on a copy with one ECO
 wire moved onto M1. The routed eco1 top has no such segment. The two clock
 leaves that gained a register are routed as the flow routes its own
-leaves, on M2 to M4 near their registers:
+leaves, mostly on M2 and M3 near their registers:
 
-==========================  ===============================  ===============================
-leaf                        release 1.1 (segments by layer)  eco1
-==========================  ===============================  ===============================
-``clknet_leaf_19__1576_``   M2 18, M3 26, M4 17              M2 27, M3 29, M4 9, M5 1
-(core, ``swap_gap_bound``)
-``clknet_leaf_8_net472``    M2 32, M3 25, M4 2               M2 35, M3 24, M4 1
-(cfg, ``swap_in_gap``)
-==========================  ===============================  ===============================
+===================================  ==========================  ==========================
+leaf (the new register)              release 1.1, by layer       eco1, by layer
+===================================  ==========================  ==========================
+core, ``swap_gap_bound``             M2 18, M3 26, M4 17         M2 27, M3 29, M4 9, M5 1
+cfg, ``swap_in_gap``                 M2 32, M3 25, M4 2          M2 35, M3 24, M4 1
+===================================  ==========================  ==========================
+
+The core leaf is ``clknet_leaf_19__1576_`` and the cfg leaf
+``clknet_leaf_8_net472``; the figures count wire segments.
 
 Over all 122 nets the wire segments lie on M2 (643), M3 (648), M4 (224),
 M5 (110), M6 (53) and M7 (14). ``runs/eco1_wires.txt``, written by ``make
