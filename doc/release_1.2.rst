@@ -134,13 +134,13 @@ trunk report                   every target met at both   every target met at bo
                                corners, 40 of 40 lane     corners, 40 of 40 lane
                                clock pins in their        clock pins in their
                                windows                    windows
-gate enables (least setup,     +326.2 ps, +234.3 ps       +325.5 ps, +234.4 ps
-hold)
+gate enables, setup and hold   +326.2 ps, +234.3 ps       +325.5 ps, +234.4 ps
 flat timing, func slow         setup +24.0, hold +25.2    setup +23.9, hold +24.9
 flat timing, func fast hold    +2.5 ps                    +2.8 ps
 flat timing, shift hold        +25.2 (slow), +2.5 (fast)  +24.9 (slow), +2.8 (fast)
-clock report, skew across      62.3 ps (slow), 49.1 ps    62.9 ps (slow), 49.2 ps
-both levels                    (fast); within 4.1 ps of   (fast); within 4.3 ps of
+clock report, skew             62.3 ps (slow), 49.1 ps    62.9 ps (slow), 49.2 ps
+                               (fast) across both         (fast) across both
+                               levels; within 4.1 ps of   levels; within 4.3 ps of
                                the trunk report           the trunk report
 core_clk skew in a lane        15.0 to 28.4 ps            14.7 to 28.6 ps
 four-state reset check         pass in every order; the   pass in every order, with
