@@ -55,6 +55,26 @@ ECO at four threads. The commits after 41e0540 change documents, the tools'
 notes, the ECO picture and the first line of the ECO's wire list; none
 changes what ``make signoff`` builds or checks.
 
+Repeat on a new machine
+-----------------------
+
+The build machine was replaced after the release runs. ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_CORES=8`` then ran again in a
+fresh clone of commit c049dda, from 2026-12-21 11:43:35 to 13:56:51 UTC,
+with the same program versions (the tools' notes). It ended with exit code
+0: ``SIGNOFF PASS tsc_lane: 26 passed``, ``SIGNOFF PASS sagunto_tsc: 29
+passed`` and ``SIGNOFF PASS sagunto_tsc_eco1: 30 passed``, with every
+project check passing on both tops. Each level's figures line, flat timing
+(hold +2.5 ps on release 1.1's top and +2.8 ps on eco1's, setup +24.0 and
++23.9 ps) and the swap strobe's least slack (85.7 ps) equal those of the
+run of 41e0540, and ``record`` compared 18 of 18 on both tops. The one
+difference is ``lock``, which read no locked limits from the folder the
+clone stood in and was not applicable. ``signoff run
+signoff/LEVEL.toml --only lock --out build/lockcheck/LEVEL`` on the same
+checkout, with the locked limits in reach, then gave ``PASS lock 2 of 2
+items passed`` for each of the three levels. No release run was made
+again.
+
 Figures
 -------
 
