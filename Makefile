@@ -61,6 +61,7 @@ LANE_SYNTH := $(LANE)/synth
 LANE_RESULTS := $(LANE)/results/asap7/tsc_lane/$(RUN)
 LANE_REPORTS := $(LANE)/reports/asap7/tsc_lane/$(RUN)
 LANE_CLOCKS := core_clk rx_clk shadow_clk adc0_clk adc1_clk
+LANE_LAYOUT = $(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),$(1))
 
 # top
 TOP := $(BUILD)/sagunto_tsc
@@ -104,13 +105,18 @@ place-lane: $(LANE_RESULTS)/1_synth.odb
 route-lane: $(LANE_RESULTS)/6_final.gds
 
 $(eval $(call stamp-rule,lane-route,$(ROUTE_HOOKS) constraints/tsc_lane.shift.sdc))
+# $(1) results, $(2) reports
+define route-lane-steps
+	$(call LANE_LAYOUT,clean_cts clean_route clean_finish)
+	$(call LANE_LAYOUT,route)
+	$(call LANE_LAYOUT,$(VT_SWAP))
+	cp $(1)/5_4_vt_swap.odb $(1)/5_route.odb
+	$(call LANE_LAYOUT,finish)
+	grep -v "^ " $(2)/routed_timing.txt | head -24
+endef
+
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/3_place.odb $(STAMPS)/lane-route.sha256
-	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),clean_cts clean_route clean_finish)
-	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),route)
-	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),$(VT_SWAP))
-	cp $(LANE_RESULTS)/5_4_vt_swap.odb $(LANE_RESULTS)/5_route.odb
-	$(call run-layout,flow/tsc_lane/config.mk,tsc_lane,$(LANE),finish)
-	grep -v "^ " $(LANE_REPORTS)/routed_timing.txt | head -24
+	$(call route-lane-steps,$(LANE_RESULTS),$(LANE_REPORTS))
 
 # abstract and GDS of the routed lane for the top, and a timing view for each
 # corner, each written by a separate run, so that no corner sees another
@@ -135,10 +141,10 @@ equivalence-lane: $(LANE_RESULTS)/3_place.odb
 	$(call run-equivalence,$(realpath build)/flow/tsc_lane/equivalence,tsc_lane,$(LANE_SYNTH)/reference.v,$(LANE_RESULTS)/3_place.v,$(LANE_SYNTH)/stages,$(LANE_CLOCKS),$(SLOW_LIBS),scan_out)
 
 # scan shift through every chain of the routed lane, then through a copy with
-# one chain broken, which must fail
+# one chain broken, which must fail. SCAN_SIMULATION= runs it in Verilator.
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(SLOW_LIBS) \
   --clock-gate-model tests/scan/clock_gate_cells.v --bench tests/scan/scan_shift_tb.sv \
-  --threads $(THREADS)
+  --threads $(THREADS) --simulator "$(SCAN_SIMULATION)"
 LANE_SCAN_SHIFT = $(SCAN_SHIFT) --netlist $(LANE_RESULTS)/6_final.v --top tsc_lane \
   --chains "0 1 2 3" --clock core_clk rx_clk shadow_clk adc0_clk adc1_clk
 
@@ -196,15 +202,20 @@ route-top: $(TOP_RESULTS)/6_final.gds
 $(eval $(call stamp-rule,top-route,$(ROUTE_HOOKS) flow/scripts/top_pre_cts.tcl \
   flow/scripts/top_post_cts.tcl flow/scripts/top_input_hold.tcl constraints/sagunto_tsc.shift.sdc \
   flow/scripts/clock_trim.tcl flow/scripts/clock_arrival.tcl constraints/tsc_lane.arrival.tcl))
+# $(1) name of the level's layout call, $(2) results, $(3) reports
+define route-top-steps
+	$(call $(1),clean_cts clean_route clean_finish)
+	$(call $(1),route)
+	$(call $(1),$(VT_SWAP))
+	$(call $(1),$(CLOCK_TRIM_PLAN))
+	$(call $(1),$(CLOCK_TRIM))
+	cp $(2)/5_5_clock_trim.odb $(2)/5_route.odb
+	$(call $(1),finish)
+	grep -v "^ " $(3)/routed_timing.txt | head -24
+endef
+
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-route.sha256 $(LANE_RESULTS)/6_final.gds
-	$(call TOP_LAYOUT,clean_cts clean_route clean_finish)
-	$(call TOP_LAYOUT,route)
-	$(call TOP_LAYOUT,$(VT_SWAP))
-	$(call TOP_LAYOUT,$(CLOCK_TRIM_PLAN))
-	$(call TOP_LAYOUT,$(CLOCK_TRIM))
-	cp $(TOP_RESULTS)/5_5_clock_trim.odb $(TOP_RESULTS)/5_route.odb
-	$(call TOP_LAYOUT,finish)
-	grep -v "^ " $(TOP_REPORTS)/routed_timing.txt | head -24
+	$(call route-top-steps,TOP_LAYOUT,$(TOP_RESULTS),$(TOP_REPORTS))
 
 picture-top: $(TOP_RESULTS)/6_final.gds
 	$(call run-picture,flow/scripts/picture.tcl,$(TOP_REPORTS)/picture.log,DEF_FILE=$(TOP_RESULTS)/6_final.def LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef" IMAGE=runs/sagunto_tsc_routed.png IMAGE_WIDTH=1200)
@@ -453,6 +464,8 @@ FLAT := $(CURDIR)/build/flat
 FLAT_SOURCE ?= $(CURDIR)/build/signoff
 FLAT_STA ?= sta
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+# a speed grade's functional constraints read its settings first
+FLAT_FUNC_SDC ?= constraints/sagunto_tsc.flat.sdc
 FLAT_LANES := u_lane0 u_lane1 u_lane2 u_lane3
 FLAT_SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(FLAT)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 flat-libs = $(call FLAT_SEQ_LIBS,$(1)) $(filter-out %_$(1)_nldm_220123.lib,$(call corner-libs,$(1))) $(SRAM_LIBS)
@@ -482,13 +495,13 @@ $(FLAT)/parasitics_%.spef: scripts/join_spef.py $(FLAT_SOURCE)/sagunto_tsc/paras
 	mv $@.part $@
 
 $(FLAT)/%.log: scripts/flat_timing.tcl $(call FLAT_SEQ_LIBS,SS) $(call FLAT_SEQ_LIBS,FF) $(FLAT_INPUTS) \
-  constraints/sagunto_tsc.sdc constraints/sagunto_tsc.flat.sdc constraints/sagunto_tsc.shift.sdc
+  constraints/sagunto_tsc.sdc constraints/sagunto_tsc.flat.sdc constraints/sagunto_tsc.shift.sdc $(FLAT_FUNC_SDC)
 	mkdir -p $(FLAT)
 	echo "source scripts/flat_timing.tcl" | \
 	FLAT_LANE=$(FLAT_SOURCE)/tsc_lane FLAT_TOP=$(FLAT_SOURCE)/sagunto_tsc \
 	FLAT_SPEF=$(FLAT)/parasitics_$(if $(filter %_slow,$*),SS,FF).spef \
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	FLAT_SDC=$(if $(filter shift_%,$*),constraints/sagunto_tsc.shift.sdc,constraints/sagunto_tsc.flat.sdc) \
+	FLAT_SDC=$(if $(filter shift_%,$*),constraints/sagunto_tsc.shift.sdc,$(FLAT_FUNC_SDC)) \
 	FLAT_LIBS="$(call flat-libs,$(if $(filter %_slow,$*),SS,FF))" FLAT_OUT=$(FLAT) \
 	FLAT_CLOCK_PINS=$(LANE_ABSTRACT)/clock_pins_$(word 2,$(subst _, ,$*)).txt \
 	$(FLAT_STA) -no_splash -threads 1 > $@ 2>&1 || true
@@ -570,13 +583,14 @@ coverage:
 
 # continuous integration
 # The model's tests, sign-off's function checks of both levels, the lock,
-# design and bench of eco1's patched copy, the lane through placement with its equivalence check and early sign-off, the top's
-# early sign-off on its synthesized netlist, the floorplan check and the
-# four-state reset check.
+# design and bench of eco1's patched copy, the lock and design of the 1.1 GHz
+# grade's levels, the lane through placement with its equivalence check and
+# early sign-off at both grades, the top's early sign-off on its synthesized
+# netlist, the floorplan check and the four-state reset check.
 CI_OUT := build/signoff/ci
 CI_JOBS ?= 8
 
-.PHONY: ci test-model function-top function-lane function-eco1
+.PHONY: ci test-model function-top function-lane function-eco1 function-1100
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -590,8 +604,15 @@ function-lane:
 function-eco1: eco1-src
 	signoff run signoff/sagunto_tsc_eco1.toml --only lock,design,bench --out $(CI_OUT)-eco1 -j $(CI_JOBS)
 
-ci: test-model function-top function-lane function-eco1 place-lane equivalence-lane early-lane early-top \
-  check-floorplan reset-check
+# The grade's top is early signed off on its synthesized netlist only in
+# make signoff-1100, since that netlist needs the grade's routed lane.
+function-1100: g1100-src
+	signoff run signoff/tsc_lane_1100.toml --only lock,design --out $(CI_OUT)-lane-1100 -j $(CI_JOBS)
+	signoff run signoff/sagunto_tsc_1100.toml --only lock,design --out $(CI_OUT)-top-1100 -j $(CI_JOBS)
+
+ci: test-model function-top function-lane function-eco1 function-1100 place-lane equivalence-lane early-lane \
+  early-top place-lane-1100 early-lane-1100 check-floorplan reset-check
 
 # ECOs on the released top
 include eco/eco1/eco1.mk
+include grade/1100/grade.mk

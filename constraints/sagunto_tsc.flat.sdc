@@ -6,7 +6,7 @@ source constraints/sagunto_tsc.sdc
 # that the synchronized pointer qualifies. the lane's own constraints bound
 # them so, and the top alone never sees these paths.
 foreach channel {0 1 2 3 4 5 6 7} {
-  set_max_delay -ignore_clock_latency 1000 -from [get_clocks adc${channel}_clk] -to [get_clocks core_clk]
+  set_max_delay -ignore_clock_latency $::clock_period -from [get_clocks adc${channel}_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks adc${channel}_clk] -to [get_clocks core_clk]
 }
 
@@ -16,6 +16,6 @@ foreach channel {0 1 2 3 4 5 6 7} {
 # clocks are asynchronous, so the hops are bounded as crossings, as the lane's
 # own constraints bound them.
 foreach channel {0 1 2 3 4 5 6 7} {
-  set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks adc${channel}_clk]
+  set_max_delay -ignore_clock_latency $::clock_period -from [get_clocks core_clk] -to [get_clocks adc${channel}_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc${channel}_clk]
 }

@@ -1,7 +1,11 @@
 source /opt/signoff/sdc.tcl
 
+# grade
+# the 1.0 GHz grade's period (ps), unless a grade's own settings were read first
+if {![info exists ::clock_period]} { set ::clock_period 1000 }
+
 # core clock
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $::clock_period [get_ports core_clk]
 
 # configuration clock
 # cfg_clk is created on the output of its scan mux, one cell after the divider
@@ -19,11 +23,11 @@ create_generated_clock -name cfg_clk_out -source $cfg_root -master_clock cfg_clk
 
 # converter clocks
 foreach channel {0 1 2 3 4 5 6 7} {
-  create_clock -name adc${channel}_clk -period 1000 [get_ports adc${channel}_clk]
+  create_clock -name adc${channel}_clk -period $::clock_period [get_ports adc${channel}_clk]
 }
 
 # transmit clock
-create_clock -name tx_clk -period 1000 [get_ports tx_clk]
+create_clock -name tx_clk -period $::clock_period [get_ports tx_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -102,5 +106,5 @@ set_input_delay -clock tx_clk -min 0 [get_ports tx_rst_n]
 # every raw reset is asynchronous at its pin and reaches registers only through
 # two-flop synchronizers, in the lanes too, so it is bounded rather than timed
 # against one clock.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n adc_rst_n s_axi_aresetn tx_rst_n}]
+set_max_delay -ignore_clock_latency $::clock_period -from [get_ports {core_rst_n adc_rst_n s_axi_aresetn tx_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n adc_rst_n s_axi_aresetn tx_rst_n}]

@@ -1,18 +1,25 @@
 source /opt/signoff/sdc.tcl
 
+# grade
+# the 1.0 GHz grade's period and lane budgets (ps), unless a grade's own
+# settings were read first
+if {![info exists ::clock_period]} { set ::clock_period 1000 }
+if {![info exists ::lane_port_delay]} { set ::lane_port_delay 635 }
+if {![info exists ::lane_swap_delay]} { set ::lane_swap_delay 300 }
+
 # core clock
 # The lane's constraints put the one core clock on all three pins. A timing
 # view then ties every register to the core_clk pin and takes the worst
 # transition at rx_clk and shadow_clk for its late arcs, so the hand-off views
 # give each pin a clock of its own. The three keep the period and waveform of
 # the core clock and are timed against each other as one clock.
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name rx_clk -period 1000 [get_ports rx_clk]
-create_clock -name shadow_clk -period 1000 [get_ports shadow_clk]
+create_clock -name core_clk -period $::clock_period [get_ports core_clk]
+create_clock -name rx_clk -period $::clock_period [get_ports rx_clk]
+create_clock -name shadow_clk -period $::clock_period [get_ports shadow_clk]
 
 # converter clocks
-create_clock -name adc0_clk -period 1000 [get_ports adc0_clk]
-create_clock -name adc1_clk -period 1000 [get_ports adc1_clk]
+create_clock -name adc0_clk -period $::clock_period [get_ports adc0_clk]
+create_clock -name adc1_clk -period $::clock_period [get_ports adc1_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -40,15 +47,15 @@ set core_inputs [get_ports {
   core_rst_n lane_index* rx_enable read_load read_pointer* status_clear
   coef_write coef_select* coef_data* s1_peer* s2_peers* scan_in*
 }]
-set_input_delay {*}$core -max 635 $core_inputs
+set_input_delay {*}$core -max $::lane_port_delay $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 
 # coefficient swap
-set_input_delay {*}$core -max 300 [get_ports coef_swap]
+set_input_delay {*}$core -max $::lane_swap_delay [get_ports coef_swap]
 set_input_delay {*}$core -min 0 [get_ports coef_swap]
 
 # outputs to the top and the peer lanes
-set_output_delay {*}$core -max 635 [all_outputs]
+set_output_delay {*}$core -max $::lane_port_delay [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 
 # raw adc reset
@@ -56,7 +63,7 @@ set_output_delay {*}$core -min 0 [all_outputs]
 # clock, as in the lane's constraints.
 set_input_delay -clock adc0_clk -max 700 [get_ports adc_rst_n]
 set_input_delay -clock adc0_clk -min 0 [get_ports adc_rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports adc_rst_n]
+set_max_delay -ignore_clock_latency $::clock_period -from [get_ports adc_rst_n]
 set_false_path -hold -from [get_ports adc_rst_n]
 
 # fifo crossings
@@ -65,7 +72,7 @@ set_false_path -hold -from [get_ports adc_rst_n]
 # passed them. The bound keeps them within one core cycle, to each of the
 # three core clock pins.
 set core_clocks [get_clocks {core_clk rx_clk shadow_clk}]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks adc0_clk] -to $core_clocks
+set_max_delay -ignore_clock_latency $::clock_period -from [get_clocks adc0_clk] -to $core_clocks
 set_false_path -hold -from [get_clocks adc0_clk] -to $core_clocks
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks adc1_clk] -to $core_clocks
+set_max_delay -ignore_clock_latency $::clock_period -from [get_clocks adc1_clk] -to $core_clocks
 set_false_path -hold -from [get_clocks adc1_clk] -to $core_clocks

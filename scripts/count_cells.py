@@ -79,6 +79,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files that give the cell sizes")
     parser.add_argument("--max-slvt", type=float, help="fail above this SLVT share of standard cells, in percent")
+    parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("COPIES", "NETLIST"),
+                        help="a hardened block's netlist and its number of copies, counted into the whole design")
     parser.add_argument("design", help="flat Verilog netlist or DEF")
     args = parser.parse_args()
 
@@ -115,14 +117,39 @@ def main():
     shares = ", ".join(f"{name} {100.0 * thresholds[name] / standard:.1f}%"
                        for name in ("rvt", "lvt", "slvt") if standard)
     print(f"flops {flops}; standard cells {standard}: {shares}")
+    failed = False
     if args.max_slvt is not None:
         if standard == 0:
             sys.exit(f"{args.design}: no standard cells to count")
         share = 100.0 * thresholds["slvt"] / standard
         verdict = "PASS" if share <= args.max_slvt else "FAIL"
         print(f"slvt share {share:.1f}% (at most {args.max_slvt:g}%): {verdict}")
-        if verdict == "FAIL":
-            sys.exit(1)
+        failed = verdict == "FAIL"
+
+    # the whole design: this level's cells and every copy of each block's
+    for copies, block in args.block:
+        copies = int(copies)
+        found = 0
+        for name, master in verilog_instances(block):
+            found += 1
+            if master not in sizes:
+                sys.exit(f"{block}: no size for {master}")
+            kind = threshold_of(master)
+            if kind != "macro":
+                thresholds[kind] += copies
+                standard += copies
+        if found == 0:
+            sys.exit(f"{block}: no instances found")
+    if args.block:
+        share = 100.0 * thresholds["slvt"] / standard
+        print(f"whole design: standard cells {standard}, slvt share {share:.1f}%", end="")
+        if args.max_slvt is not None:
+            verdict = "PASS" if share <= args.max_slvt else "FAIL"
+            print(f" (at most {args.max_slvt:g}%): {verdict}", end="")
+            failed = failed or verdict == "FAIL"
+        print()
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

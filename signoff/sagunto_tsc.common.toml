@@ -1,13 +1,5 @@
-# the top's modes, supply bumps, macros, crossings and scan, for release 1.1
-# and for each ECO on it
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sagunto_tsc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sagunto_tsc.shift.sdc"]
+# the top's supply bumps, macros, crossings and scan, for release 1.1, for
+# each ECO on it and for each speed grade
 
 # supply bumps
 # one bump of each rail every 50 um, vss offset by 25 um in both directions,
@@ -29,7 +21,7 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "tsc_lane"
 lef = "$lane_views/tsc_lane.lef"
-gds = "build/flow/tsc_lane/results/asap7/tsc_lane/base/6_final.gds"
+gds = "build/flow/tsc_lane/results/asap7/tsc_lane/$lane_run/6_final.gds"
 lib = { slow = "$lane_views/tsc_lane_slow.lib", typical = "$lane_views/tsc_lane_typical.lib", fast = "$lane_views/tsc_lane_fast.lib" }
 
 # crossings

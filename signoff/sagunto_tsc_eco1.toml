@@ -4,11 +4,20 @@ design = "build/eco1/design.json"
 [vars]
 run = "eco1"
 lane_views = "build/flow/tsc_lane/abstract"
+lane_run = "base"
 
 [files]
 synth = "build/eco1/synth/sagunto_tsc.v"
 def = "build/flow/sagunto_tsc/results/asap7/sagunto_tsc/$run/6_final.def"
 gds = "build/flow/sagunto_tsc/results/asap7/sagunto_tsc/$run/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sagunto_tsc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sagunto_tsc.shift.sdc"]
 
 [frozen]
 start = "build/flow/sagunto_tsc/results/asap7/sagunto_tsc/base/6_final.def"

@@ -103,3 +103,10 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/routed_report.tcl
 # threshold swap
 export VT_SWAP_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export VT_SWAP_SHIFT_SDC = $(dir $(DESIGN_CONFIG))../../constraints/sagunto_tsc.shift.sdc
+
+# 1.1 GHz grade
+# The grade's make rules pass the views of its own lane and the lane clock
+# pin windows derived from that lane.
+ifeq ($(FLOW_VARIANT),g1100)
+export LANE_CLOCK_WINDOWS
+endif

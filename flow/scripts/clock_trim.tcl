@@ -2,7 +2,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_vt_swap.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/clock_arrival.tcl
-source [file dirname [info script]]/../../constraints/tsc_lane.arrival.tcl
+# the lane's clock pin windows, or a speed grade's, derived from its own lane
+if {[info exists ::env(LANE_CLOCK_WINDOWS)]} {
+  source $::env(LANE_CLOCK_WINDOWS)
+} else {
+  source [file dirname [info script]]/../../constraints/tsc_lane.arrival.tcl
+}
 set started [clock seconds]
 
 # The trims are chosen in trials, which leave the wires of the nets they

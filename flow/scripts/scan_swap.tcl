@@ -16,7 +16,13 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master_name -> drive threshold]} {
     continue
   }
+  if {[info exists ::env(SCAN_FLOP_THRESHOLD)]} {
+    set threshold $::env(SCAN_FLOP_THRESHOLD)
+  }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold]
+  if {$scan_master == "NULL"} {
+    utl::error FLW 904 "no scan flop SDFHx${drive}_ASAP7_75t_$threshold"
+  }
   set name [$inst getName]
   set nets {}
   foreach pin {D CLK QN} {

@@ -159,8 +159,13 @@ if {$gates < 7} {
 
 # lane clock pins against their windows
 # Functional mode first, then shift with test_mode = 1. In shift only clock
-# arrivals are read, so its port budgets may stay on the ideal edge.
-source [file dirname [info script]]/../../constraints/tsc_lane.arrival.tcl
+# arrivals are read, so its port budgets may stay on the ideal edge. A speed
+# grade gives the windows derived from its own lane.
+if {[info exists ::env(LANE_CLOCK_WINDOWS)]} {
+  source $::env(LANE_CLOCK_WINDOWS)
+} else {
+  source [file dirname [info script]]/../../constraints/tsc_lane.arrival.tcl
+}
 set lanes [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "tsc_lane" ? [$inst getName] : [continue]}
 }]

@@ -71,3 +71,14 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/routed_report.tcl
 export VT_SWAP_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export VT_SWAP_VIEW = 1
 export VT_SWAP_SHIFT_SDC = $(SHIFT_SDC)
+
+# 1.1 GHz grade
+# The grade keeps the netlist, outline, pins and grid of the 1.0 GHz grade,
+# whose utilization is already at the top of its band. Its flops and clock
+# buffers take lvt, whose cells have the rvt footprints: the flops launch and
+# capture sooner, and the shorter tree leaves less of the derate on the paths
+# of the timing view, which gets no common path credit.
+ifeq ($(FLOW_VARIANT),g1100)
+export SCAN_FLOP_THRESHOLD = L
+export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+endif

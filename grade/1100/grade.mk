@@ -1,0 +1,230 @@
+# 1.1 GHz grade: every 1.0 GHz clock at 909 ps and cfg_clk at 1.818 ns, with
+# release 1.2's function (eco1's patched copy) and release 1.1's outline,
+# pins and floorplan at both levels. The grade builds from the same flow
+# scripts and constraints in a layout variant of its own (g1100), whose
+# settings stand in the levels' flow configurations, and reads the grade's
+# constraint settings ahead of each level's own constraints.
+G1100 := $(CURDIR)/build/g1100
+G1100_RUN := g1100
+G1100_SETTINGS := constraints/grade_1100.sdc
+G1100_LANE_SDC := $(G1100)/tsc_lane.sdc
+G1100_TOP_SDC := $(G1100)/sagunto_tsc.sdc
+G1100_LANE_RESULTS := $(LANE)/results/asap7/tsc_lane/$(G1100_RUN)
+G1100_LANE_REPORTS := $(LANE)/reports/asap7/tsc_lane/$(G1100_RUN)
+G1100_LANE_ABSTRACT := $(LANE)/abstract_$(G1100_RUN)
+G1100_TOP_SYNTH := $(TOP)/synth_$(G1100_RUN)
+G1100_TOP_RESULTS := $(TOP)/results/asap7/sagunto_tsc/$(G1100_RUN)
+G1100_TOP_REPORTS := $(TOP)/reports/asap7/sagunto_tsc/$(G1100_RUN)
+G1100_TOP_LAYOUT = $(call run-layout,flow/sagunto_tsc/config.mk,sagunto_tsc,$(TOP),$(1) LANE_CLOCK_WINDOWS=$(G1100_WINDOWS) \
+  LANE_ABSTRACT=$(G1100_LANE_ABSTRACT) LANE_GDS=$(G1100_LANE_RESULTS)/6_final.gds)
+
+.PHONY: g1100 g1100-src place-lane-1100 route-lane-1100 abstract-lane-1100 synth-top-1100
+.PHONY: place-top-1100 route-top-1100 early-lane-1100 early-top-1100
+
+g1100: route-top-1100
+
+# constraints: the grade's settings, then the level's own
+$(G1100)/%.sdc: $(G1100_SETTINGS) constraints/%.sdc
+	mkdir -p $(@D)
+	cat $^ > $@.part
+	mv $@.part $@
+
+# design files of both levels, with their inputs in eco1's patched copy and
+# the clocks at the grade's period
+g1100-src: $(G1100)/design.json $(G1100)/tsc_lane.json
+
+$(G1100)/design.json: $(ECO1)/design.json scripts/grade_design.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/grade_design.py --design $< --period 0.909 -o $@
+
+$(G1100)/tsc_lane.json: $(ECO1)/design.json designs/tsc_lane.json scripts/eco_design.py scripts/grade_design.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_design.py --design designs/tsc_lane.json --copy $(patsubst $(CURDIR)/%,%,$(ECO1_SRC)) \
+	  -o $@.copy
+	$(PYTHON) scripts/grade_design.py --design $@.copy --period 0.909 -o $@
+
+# lane
+# eco1 leaves the lane's RTL as it is, and synthesis at 909 ps gives 3.7%
+# more cell area than the lane's band holds, so the grade's lane starts from
+# the 1.0 GHz grade's netlist.
+$(eval $(call stamp-rule,g1100-lane-sdc,$(G1100_SETTINGS) $(LANE_SDC)))
+$(G1100_LANE_RESULTS)/1_synth.odb: private RUN := $(G1100_RUN)
+$(G1100_LANE_RESULTS)/1_synth.odb: $(LANE_SYNTH)/tsc_lane.v $(STAMPS)/lane-synth.sha256 $(STAMPS)/g1100-lane-sdc.sha256 \
+  $(G1100_LANE_SDC)
+	mkdir -p $(@D)
+	cp -p $(LANE_SYNTH)/tsc_lane.v $(@D)/1_2_yosys.v
+	cp $(G1100_LANE_SDC) $(@D)/1_2_yosys.sdc
+	$(call LANE_LAYOUT,do-1_synth)
+
+place-lane-1100: private RUN := $(G1100_RUN)
+place-lane-1100: $(G1100_LANE_RESULTS)/1_synth.odb
+	$(if $(RESTART),$(call LANE_LAYOUT,clean_$(RESTART)))
+	$(call LANE_LAYOUT,place)
+	$(call write-defs,$(G1100_LANE_RESULTS))
+	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) -- $(G1100_LANE_RESULTS)/3_place.def \
+	  | tee $(G1100_LANE_REPORTS)/placed_cells.txt
+	grep -v "^ " $(G1100_LANE_REPORTS)/placed_timing.txt | head -12
+
+$(G1100_LANE_RESULTS)/3_place.odb: $(G1100_LANE_RESULTS)/1_synth.odb $(STAMPS)/lane-place.sha256
+	$(MAKE) place-lane-1100 RESTART=floorplan
+
+route-lane-1100: $(G1100_LANE_RESULTS)/6_final.gds
+
+$(G1100_LANE_RESULTS)/6_final.gds: private RUN := $(G1100_RUN)
+$(G1100_LANE_RESULTS)/6_final.gds: $(G1100_LANE_RESULTS)/3_place.odb $(STAMPS)/lane-route.sha256
+	$(call route-lane-steps,$(G1100_LANE_RESULTS),$(G1100_LANE_REPORTS))
+
+abstract-lane-1100: $(G1100_LANE_ABSTRACT)/tsc_lane.lef
+
+$(G1100_LANE_ABSTRACT)/tsc_lane.lef: $(G1100_LANE_RESULTS)/6_final.gds $(STAMPS)/lane-abstract.sha256
+	mkdir -p $(@D)
+	$(foreach view,slow:SS typical:TT fast:FF,$(call run-layout-script,flow/scripts/write_abstract.tcl,$(@D)/$(word 1,$(subst :, ,$(view))).log,RESULTS_DIR=$(G1100_LANE_RESULTS) ABSTRACT_DIR=$(@D) VIEW=$(word 1,$(subst :, ,$(view))) LIB_FILES="$(call corner-libs,$(word 2,$(subst :, ,$(view))))");)
+	cp $(G1100_LANE_RESULTS)/6_final.gds $(@D)/tsc_lane.gds
+
+early-lane-1100: $(G1100_LANE_RESULTS)/3_place.odb $(G1100)/tsc_lane.json
+	signoff run signoff/tsc_lane_1100.toml --early $(G1100_LANE_RESULTS)/3_place.def
+
+# the lane clock pin windows at the top, moved by the grade's lane latencies
+G1100_WINDOWS := $(G1100)/tsc_lane.arrival.tcl
+
+$(G1100_WINDOWS): constraints/tsc_lane.arrival.tcl scripts/lane_windows.py $(LANE_ABSTRACT)/tsc_lane.lef \
+  $(G1100_LANE_ABSTRACT)/tsc_lane.lef
+	mkdir -p $(@D)
+	$(PYTHON) scripts/lane_windows.py --windows constraints/tsc_lane.arrival.tcl --released $(LANE_ABSTRACT) \
+	  --rebuilt $(G1100_LANE_ABSTRACT) -o $@
+
+# top
+# synthesized at the grade's period from eco1's patched copy, with the grade's
+# lane as a black box timed by its view
+synth-top-1100: $(G1100_TOP_SYNTH)/sagunto_tsc.v
+
+$(eval $(call stamp-rule,g1100-top-synth,$(G1100_SETTINGS) $(TOP_SDC) tools/synth.tcl))
+$(G1100_TOP_SYNTH)/sagunto_tsc.v: $(ECO1)/design.json $(STAMPS)/g1100-top-synth.sha256 $(G1100_TOP_SDC) \
+  $(G1100_LANE_ABSTRACT)/tsc_lane.lef
+	$(call run-synthesis,sagunto_tsc,$(G1100_TOP_SYNTH),$(ECO1_RTL),$(G1100_TOP_SDC),tsc_lane,$(SRAM_LIBS) $(G1100_LANE_ABSTRACT)/tsc_lane_slow.lib,$(SRAM_LEFS) $(G1100_LANE_ABSTRACT)/tsc_lane.lef)
+
+$(G1100_TOP_RESULTS)/1_synth.odb: private RUN := $(G1100_RUN)
+$(G1100_TOP_RESULTS)/1_synth.odb: $(G1100_TOP_SYNTH)/sagunto_tsc.v $(G1100_TOP_SDC)
+	mkdir -p $(@D)
+	cp -p $(G1100_TOP_SYNTH)/sagunto_tsc.v $(@D)/1_2_yosys.v
+	cp $(G1100_TOP_SDC) $(@D)/1_2_yosys.sdc
+	$(call G1100_TOP_LAYOUT,do-1_synth)
+
+place-top-1100: private RUN := $(G1100_RUN)
+place-top-1100: $(G1100_TOP_RESULTS)/1_synth.odb
+	$(if $(RESTART),$(call G1100_TOP_LAYOUT,clean_$(RESTART)))
+	$(call G1100_TOP_LAYOUT,place)
+	$(call write-defs,$(G1100_TOP_RESULTS))
+	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) $(SRAM_LEFS) $(G1100_LANE_ABSTRACT)/tsc_lane.lef \
+	  -- $(G1100_TOP_RESULTS)/3_place.def | tee $(G1100_TOP_REPORTS)/placed_cells.txt
+	grep -v "^ " $(G1100_TOP_REPORTS)/placed_timing.txt | head -12
+
+$(G1100_TOP_RESULTS)/3_place.odb: $(G1100_TOP_RESULTS)/1_synth.odb $(STAMPS)/top-place.sha256
+	$(MAKE) place-top-1100 RESTART=floorplan
+
+route-top-1100: $(G1100_TOP_RESULTS)/6_final.gds
+
+$(G1100_TOP_RESULTS)/6_final.gds: private RUN := $(G1100_RUN)
+$(G1100_TOP_RESULTS)/6_final.gds: $(G1100_TOP_RESULTS)/3_place.odb $(STAMPS)/top-route.sha256 \
+  $(G1100_LANE_RESULTS)/6_final.gds $(G1100_WINDOWS)
+	$(call route-top-steps,G1100_TOP_LAYOUT,$(G1100_TOP_RESULTS),$(G1100_TOP_REPORTS))
+
+early-top-1100: $(G1100_TOP_SYNTH)/sagunto_tsc.v $(G1100)/design.json
+	signoff run signoff/sagunto_tsc_1100.toml --early $(G1100_TOP_SYNTH)/sagunto_tsc.v
+
+# sign-off of both levels of the grade, the lane first, since the top's
+# levels check reads the lane's run
+G1100_SIGNOFF := $(CURDIR)/build/signoff
+G1100_CHECKS := scan-shift-lane-1100 scan-shift-top-1100 trunk-report-1100 flat-timing-1100 clock-report-1100 \
+  swap-paths-1100 reset-check-1100 check-floorplan-1100 slvt-check-1100
+
+.PHONY: signoff-1100 signoff-lane-1100 signoff-top-1100 checks-1100 $(G1100_CHECKS)
+
+signoff-1100:
+	$(MAKE) route-lane-1100 abstract-lane-1100 route-top-1100 g1100-src
+	status=0; \
+	$(MAKE) signoff-lane-1100 || status=1; \
+	$(MAKE) signoff-top-1100 || status=1; \
+	$(MAKE) checks-1100 || status=1; \
+	exit $$status
+
+signoff-lane-1100: $(G1100_LANE_RESULTS)/6_final.gds $(G1100)/tsc_lane.json
+	signoff run signoff/tsc_lane_1100.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-top-1100: $(G1100_TOP_RESULTS)/6_final.gds $(G1100)/design.json
+	signoff run signoff/sagunto_tsc_1100.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+checks-1100:
+	status=0; \
+	for check in $(G1100_CHECKS); do \
+	  $(MAKE) $$check || { echo "project check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# project checks on the grade, with the release recipes pointed at the
+# grade's layouts; the prerequisites name the grade's files only
+scan-shift-lane-1100: private LANE_RESULTS := $(G1100_LANE_RESULTS)
+scan-shift-lane-1100: $(G1100_LANE_RESULTS)/6_final.gds
+	$(LANE_SCAN_SHIFT) --work $(G1100)/scan_shift_lane
+	$(LANE_SCAN_SHIFT) --work $(G1100)/scan_shift_lane_broken --broken
+
+scan-shift-top-1100: private TOP_RESULTS := $(G1100_TOP_RESULTS)
+scan-shift-top-1100: private LANE_RESULTS := $(G1100_LANE_RESULTS)
+scan-shift-top-1100: $(G1100_TOP_RESULTS)/6_final.gds
+	$(TOP_SCAN_SHIFT) --work $(G1100)/scan_shift_top
+	$(TOP_SCAN_SHIFT) --work $(G1100)/scan_shift_top_broken --broken
+
+trunk-report-1100: private TOP_RESULTS := $(G1100_TOP_RESULTS)
+trunk-report-1100: private TOP_REPORTS := $(G1100_TOP_REPORTS)
+trunk-report-1100: private LANE_ABSTRACT := $(G1100_LANE_ABSTRACT)
+trunk-report-1100: export LANE_CLOCK_WINDOWS := $(G1100_WINDOWS)
+trunk-report-1100: $(G1100_TOP_RESULTS)/6_final.gds $(G1100_WINDOWS)
+	$(call TRUNK_REPORT,slow,SS)
+	$(call TRUNK_REPORT,fast,FF)
+	cat $(G1100_TOP_REPORTS)/trunk_slow.txt $(G1100_TOP_REPORTS)/trunk_fast.txt
+	grep -q "every target met" $(G1100_TOP_REPORTS)/trunk_slow.txt
+	grep -q "every target met" $(G1100_TOP_REPORTS)/trunk_fast.txt
+
+# flat timing reads both levels' sign-off outputs under the names of the
+# levels, so the grade's stand under them in a folder of links
+G1100_FLAT := $(G1100)/flat
+G1100_FLAT_SOURCE := $(G1100)/flat_source
+G1100_FLAT_MAKE = $(MAKE) FLAT=$(G1100_FLAT) FLAT_SOURCE=$(G1100_FLAT_SOURCE) \
+  FLAT_FUNC_SDC=$(G1100)/sagunto_tsc.flat.sdc LANE_ABSTRACT=$(G1100_LANE_ABSTRACT)
+
+$(G1100_FLAT_SOURCE)/sagunto_tsc/layout/final.v: $(G1100_SIGNOFF)/sagunto_tsc_1100/layout/final.v \
+  $(G1100_SIGNOFF)/tsc_lane_1100/layout/final.v
+	rm -rf $(G1100_FLAT_SOURCE) && mkdir -p $(G1100_FLAT_SOURCE)
+	ln -s $(G1100_SIGNOFF)/tsc_lane_1100 $(G1100_FLAT_SOURCE)/tsc_lane
+	ln -s $(G1100_SIGNOFF)/sagunto_tsc_1100 $(G1100_FLAT_SOURCE)/sagunto_tsc
+
+flat-timing-1100: $(G1100_FLAT_SOURCE)/sagunto_tsc/layout/final.v $(G1100)/sagunto_tsc.flat.sdc
+	$(G1100_FLAT_MAKE) flat-timing
+
+clock-report-1100: $(G1100_FLAT_SOURCE)/sagunto_tsc/layout/final.v $(G1100)/sagunto_tsc.flat.sdc
+	$(G1100_FLAT_MAKE) clock-report TOP_REPORTS=$(G1100_TOP_REPORTS)
+
+# the swap strobe's least setup and hold into each lane, against eco1 at
+# 1.0 GHz
+swap-paths-1100: $(G1100_FLAT_SOURCE)/sagunto_tsc/layout/final.v
+	$(PYTHON) scripts/swap_paths.py --self-test --before $(ECO1_FLAT) --after $(G1100_FLAT) \
+	  --output $(G1100_TOP_REPORTS)/swap_paths.txt
+
+# the grade's RTL is eco1's patched copy
+reset-check-1100: $(ECO1)/design.json
+	$(MAKE) reset-check RTL="$(ECO1_RTL)" RESET_BUILD=$(G1100)/reset4 RESET_TB=$(ECO1_SRC)/tests/reset/reset_tb.sv \
+	  RESET_AXI_REGS=$(ECO1_SRC)/rtl/axi_regs.sv
+
+check-floorplan-1100: $(G1100_LANE_RESULTS)/3_place.odb $(G1100_TOP_RESULTS)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level tsc_lane --config flow/tsc_lane/config.mk \
+	  --floorplan $(G1100_LANE_RESULTS)/2_floorplan.def --placed $(G1100_LANE_RESULTS)/3_place.def \
+	  --lef $(CELL_LEFS) --chains 4 --self-test
+	$(PYTHON) scripts/check_floorplan.py --level sagunto_tsc --config flow/sagunto_tsc/config.mk \
+	  --floorplan $(G1100_TOP_RESULTS)/2_floorplan.def --placed $(G1100_TOP_RESULTS)/3_place.def \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) $(G1100_LANE_ABSTRACT)/tsc_lane.lef --chains 4 --self-test
+
+# slvt share of each level and of the whole design, with its four lanes
+slvt-check-1100: $(G1100_TOP_RESULTS)/6_final.gds
+	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) --max-slvt $(SLVT_LIMIT) -- $(G1100_LANE_RESULTS)/6_final.v | tail -2
+	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) $(SRAM_LEFS) $(G1100_LANE_ABSTRACT)/tsc_lane.lef \
+	  --max-slvt $(SLVT_LIMIT) --block 4 $(G1100_LANE_RESULTS)/6_final.v -- $(G1100_TOP_RESULTS)/6_final.v | tail -3

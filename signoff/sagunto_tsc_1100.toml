@@ -1,0 +1,25 @@
+include = ["signoff/sagunto_tsc_1100.limits.toml", "signoff/sagunto_tsc.common.toml"]
+design = "build/g1100/design.json"
+
+[vars]
+run = "g1100"
+lane_views = "build/flow/tsc_lane/abstract_g1100"
+lane_run = "g1100"
+
+[files]
+synth = "build/flow/sagunto_tsc/synth_g1100/sagunto_tsc.v"
+def = "build/flow/sagunto_tsc/results/asap7/sagunto_tsc/$run/6_final.def"
+gds = "build/flow/sagunto_tsc/results/asap7/sagunto_tsc/$run/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1100.sdc", "constraints/sagunto_tsc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sagunto_tsc.shift.sdc"]
+
+# the grade drops into the chip in place of release 1.2's top
+[frozen]
+start = "build/flow/sagunto_tsc/results/asap7/sagunto_tsc/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
