@@ -12,6 +12,7 @@ import argparse
 import os
 import random
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -217,6 +218,32 @@ def break_chain(netlist, instances, out):
     return name
 
 
+def simulate(args, models, netlist, seed):
+    """The testbench in the simulator that --simulator names, which compiles
+    and runs it in one command. A four-state simulator starts every flop and
+    latch unknown, so an X that still leaves a chain after its length fails."""
+    files = os.path.join(args.work, "files.f")
+    sources = [models, *args.model, *args.block, netlist, args.bench]
+    with open(files, "w") as file:
+        file.write("\n".join([f"-I{os.path.abspath(args.work)}", *map(os.path.abspath, sources)]) + "\n")
+    words = [word.format(top="scan_shift_tb", files=os.path.abspath(files), seed=seed)
+             for word in shlex.split(args.simulator)]
+    try:
+        result = subprocess.run(words, cwd=args.work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    except OSError as error:
+        fail(f"the simulator did not start: {error}")
+    return verdict(result)
+
+
+def verdict(result):
+    """Whether the testbench passed. A run that ends without its verdict is
+    an error, so that the broken copy cannot fail for the wrong reason."""
+    print(result.stdout.strip())
+    if result.returncode != 0 or not re.search(r"^SCAN SHIFT (PASS|FAIL)", result.stdout, re.M):
+        fail(f"the simulation ended without a verdict, exit status {result.returncode}")
+    return "SCAN SHIFT PASS" in result.stdout
+
+
 def run(args):
     os.makedirs(args.work, exist_ok=True)
     models = os.path.join(args.work, "cells.v")
@@ -251,6 +278,11 @@ def run(args):
 
     binding = os.path.join(args.work, "scan_shift_dut.svh")
     write_binding(binding, args.top, top.ports, chains, args.clock, args.high)
+    seed = random.randint(1, 1 << 30)
+    print(f"seed {seed}")
+    if args.simulator:
+        return simulate(args, models, netlist, seed)
+
     build = os.path.join(args.work, "obj")
     shutil.rmtree(build, ignore_errors=True)
     command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "-Wno-fatal", "-Wno-lint",
@@ -260,12 +292,9 @@ def run(args):
     if compiled.returncode != 0:
         print(compiled.stdout[-3000:])
         fail("the testbench did not compile")
-    seed = random.randint(1, 1 << 30)
     result = subprocess.run([os.path.join(build, "Vscan_shift_tb"), "+verilator+rand+reset+2",
                              f"+verilator+seed+{seed}"], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    print(result.stdout.strip())
-    passed = result.returncode == 0 and "SCAN SHIFT PASS" in result.stdout
-    return passed
+    return verdict(result)
 
 
 def main():
@@ -283,6 +312,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--broken", action="store_true", help="run on a copy with one chain broken; must fail")
+    parser.add_argument("--simulator", default="",
+                        help="command that compiles and runs the testbench, with {top}, {files} (a file list) and "
+                        "{seed} filled in; Verilator when empty")
     args = parser.parse_args()
     args.high = ["scan_en"] + args.high
     passed = run(args)
