@@ -112,3 +112,8 @@ SIMULATION_TIMEOUT ?= 600
 define run-simulation
 timeout $(SIMULATION_TIMEOUT) $(SIMULATION_EXE) sim --top $(1) --timescale 1ns/1ps --seed 1 --threads 1 $(2) $(3) > $(4) 2>&1
 endef
+
+# scan shift: scripts/scan_shift.py fills in {top}, {files} and {seed}. The
+# cell models carry no time unit, so they take the testbench's.
+SCAN_SIMULATION = timeout $(SIMULATION_TIMEOUT) $(SIMULATION_EXE) sim --top {top} -f {files} \
+  --timescale 1ps/1ps --seed {seed} --threads $(THREADS)
