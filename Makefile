@@ -131,7 +131,7 @@ $(LANE_ABSTRACT)/tsc_lane.lef: $(LANE_RESULTS)/6_final.gds $(STAMPS)/lane-abstra
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/tsc_lane.gds
 
 $(eval $(call stamp-rule,lane-place,flow/tsc_lane/config.mk $(PLACE_HOOKS) \
-  flow/scripts/lane_pins.tcl flow/scripts/lane_grid.tcl))
+  flow/scripts/lane_pins.tcl flow/scripts/lane_grid.tcl flow/scripts/frozen_pins.tcl))
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_synth.odb $(STAMPS)/lane-place.sha256
 	$(MAKE) place-lane RESTART=floorplan
 
@@ -192,7 +192,7 @@ place-top: $(TOP_RESULTS)/1_synth.odb
 
 $(eval $(call stamp-rule,top-place,flow/sagunto_tsc/config.mk $(PLACE_HOOKS) \
   $(addprefix flow/scripts/,top_pre_floorplan.tcl top_pins.tcl top_plan.tcl top_macros.tcl \
-  top_channels.tcl top_grid.tcl top_regions.tcl)))
+  top_channels.tcl top_grid.tcl top_regions.tcl frozen_pins.tcl)))
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_synth.odb $(STAMPS)/top-place.sha256
 	$(MAKE) place-top RESTART=floorplan
 
@@ -248,7 +248,10 @@ VIEWS := $(CURDIR)/build/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 view-code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
-view-sdc = constraints/$(1)$(if $(filter shift,$(2)),.shift).sdc
+# A speed grade's functional constraints, with its settings first, stand in a
+# folder of their own (VIEWS_FUNC_SDC_DIR).
+VIEWS_FUNC_SDC_DIR ?= constraints
+view-sdc = $(if $(filter shift,$(2)),constraints/$(1).shift.sdc,$(VIEWS_FUNC_SDC_DIR)/$(1).sdc)
 LANE_VIEW_LIBS = $(call corner-libs,$(call view-code,$(1)))
 TOP_VIEW_LIBS = $(call corner-libs,$(call view-code,$(1))) $(SRAM_LIBS) $(LANE_ABSTRACT)/tsc_lane_$(1).lib
 
@@ -263,10 +266,11 @@ TOP_VIEW_LIBS = $(call corner-libs,$(call view-code,$(1))) $(SRAM_LIBS) $(LANE_A
 VIEWS_TOP ?= sagunto_tsc
 VIEWS_TOP_RESULTS ?= $(TOP_RESULTS)
 VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/sagunto_tsc
+VIEWS_LANE ?= tsc_lane
 VIEWS_LANE_SIGNOFF ?= $(CURDIR)/build/signoff/tsc_lane
 # $(1) sign-off folder, $(2) corner
 signoff-spef = $(1)/parasitics/$(call view-code,$(2)).spef
-LANE_VIEW_SDC := constraints/tsc_lane.views.sdc
+LANE_VIEW_SDC ?= constraints/tsc_lane.views.sdc
 LANE_VIEW_SPEF = $(call signoff-spef,$(VIEWS_LANE_SIGNOFF),$(1))
 views-top-folder = $(if $(filter 1,$(words $(VIEWS_TOP))),,$(error VIEWS_TOP must name one folder under build/views))
 
@@ -287,14 +291,15 @@ views: views-lane views-top
 	status=0; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-eco1 || status=1; \
+	$(MAKE) views-1100 || status=1; \
 	exit $$status
 
 views-lane: $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scripts/write_constraints.tcl $(LANE_VIEW_SDC)
-	rm -rf $(VIEWS)/tsc_lane && mkdir -p $(VIEWS)/tsc_lane/check
-	cp $(LANE_RESULTS)/6_final.gds $(VIEWS)/tsc_lane/tsc_lane.gds
-	cp $(LANE_RESULTS)/6_final.v $(VIEWS)/tsc_lane/tsc_lane.v
-	$(foreach corner,$(VIEW_CORNERS),$(call WRITE_VIEW,tsc_lane,tsc_lane,$(LANE_RESULTS),$(corner),func,$(call LANE_VIEW_LIBS,$(corner)),$(LANE_VIEW_SDC),$(call LANE_VIEW_SPEF,$(corner)),$(LANE_ABSTRACT)/tsc_lane.lef);)
-	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_CONSTRAINTS,tsc_lane,tsc_lane,$(LANE_RESULTS),$(corner),$(mode),$(call LANE_VIEW_LIBS,$(corner)));))
+	rm -rf $(VIEWS)/$(VIEWS_LANE) && mkdir -p $(VIEWS)/$(VIEWS_LANE)/check
+	cp $(LANE_RESULTS)/6_final.gds $(VIEWS)/$(VIEWS_LANE)/tsc_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(VIEWS)/$(VIEWS_LANE)/tsc_lane.v
+	$(foreach corner,$(VIEW_CORNERS),$(call WRITE_VIEW,$(VIEWS_LANE),tsc_lane,$(LANE_RESULTS),$(corner),func,$(call LANE_VIEW_LIBS,$(corner)),$(LANE_VIEW_SDC),$(call LANE_VIEW_SPEF,$(corner)),$(LANE_ABSTRACT)/tsc_lane.lef);)
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_CONSTRAINTS,$(VIEWS_LANE),tsc_lane,$(LANE_RESULTS),$(corner),$(mode),$(call LANE_VIEW_LIBS,$(corner)));))
 
 views-top: $(VIEWS_TOP_RESULTS)/6_final.gds $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scripts/write_constraints.tcl
 	$(views-top-folder)
@@ -314,7 +319,7 @@ views-top: $(VIEWS_TOP_RESULTS)/6_final.gds $(LANE_ABSTRACT)/tsc_lane.lef flow/s
 # checked even when the first fails.
 VIEWS_TOLERANCE := 20
 VIEWS_TOP_BROKEN ?= $(VIEWS)/$(if $(filter sagunto_tsc,$(VIEWS_TOP)),broken,$(VIEWS_TOP)_broken)
-VIEWS_LANE_BROKEN := $(VIEWS)/tsc_lane_broken
+VIEWS_LANE_BROKEN := $(VIEWS)/$(VIEWS_LANE)_broken
 
 # $(1) views folder, $(2) design, $(3) sign-off folder
 COMPARE_VIEWS = $(PYTHON) scripts/compare_views.py --design $(2) --sta $(FLAT_STA) \
@@ -368,7 +373,7 @@ views-check-top:
 	$(call CHECK_VIEWS,$(VIEWS_TOP),sagunto_tsc,$(VIEWS_TOP_RESULTS),$(VIEWS_SIGNOFF),$(VIEW_MODES),TOP_VIEW_LIBS,$(VIEWS_TOP_BROKEN))
 
 views-check-lane:
-	$(call CHECK_VIEWS,tsc_lane,tsc_lane,$(LANE_RESULTS),$(VIEWS_LANE_SIGNOFF),func,LANE_VIEW_LIBS,$(VIEWS_LANE_BROKEN))
+	$(call CHECK_VIEWS,$(VIEWS_LANE),tsc_lane,$(LANE_RESULTS),$(VIEWS_LANE_SIGNOFF),func,LANE_VIEW_LIBS,$(VIEWS_LANE_BROKEN))
 
 # trunk plan: the gates, the trunk's branches with their buffers, and the
 # latency at each gate and branch end, read from the routed top at the slow
@@ -389,31 +394,49 @@ early-top: $(TOP_SYNTH)/sagunto_tsc.v
 	signoff run signoff/sagunto_tsc.toml --early $(TOP_SYNTH)/sagunto_tsc.v
 
 # whole sign-off: both levels from the RTL to GDS, then eco1 on the routed
-# top; the sign-off command on the lane, then on the top and the ECO'd top
-# side by side, and the project's own checks of scan, trunk, bumps, flat
-# timing, reset, floorplan and thresholds on both tops. Each check runs even
-# when one before it fails; the target fails if any did. SIGNOFF_FLAGS=--record
-# writes the runs' figures into runs/signoff.csv, so it is only passed to the
-# lane's run, and the tops' figures are compared with their committed rows.
+# top, and beside them both levels of the 1.1 GHz grade; the sign-off command
+# on both lanes side by side, then on the three tops side by side, and the
+# project's own checks of scan, trunk, bumps, flat timing, reset, floorplan
+# and thresholds on every top and lane. Each check runs even when one before
+# it fails; the target fails if any did. SIGNOFF_FLAGS=--record writes the
+# runs' figures into runs/signoff.csv, so it is only passed to the release
+# lane's run, and the other levels' figures are compared with their committed
+# rows.
 SIGNOFF_CORES ?= $(THREADS)
-SIGNOFF_TOP_CORES ?= 7
+SIGNOFF_GRADE_CORES ?= 7
+SIGNOFF_TOP_CORES ?= 5
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(CURDIR)/build/signoff-logs
 SIGNOFF_CHECKS := scan-shift-lane scan-shift-top trunk-report bump-sources flat-timing clock-report \
-  reset-check check-floorplan slvt-check eco1-checks
+  reset-check check-floorplan slvt-check eco1-checks checks-1100
+
+# $(1) configuration, $(2) cores, $(3) flags
+signoff-background = signoff run signoff/$(1).toml -j $(2) $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1 & pids="$$pids $$!"
 
 signoff:
 	date -u +"sign-off started %F %T UTC"
-	$(MAKE) route-lane abstract-lane route-top eco1-layout
+	$(MAKE) route-lane abstract-lane eco1-src
 	mkdir -p $(SIGNOFF_LOGS)
-	status=0; \
-	signoff run signoff/tsc_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	date -u +"lane signed off %F %T UTC"; \
-	signoff run signoff/sagunto_tsc.toml -j $(SIGNOFF_TOP_CORES) > $(SIGNOFF_LOGS)/sagunto_tsc.log 2>&1 & top=$$!; \
-	signoff run signoff/sagunto_tsc_eco1.toml -j $(SIGNOFF_TOP_CORES) > $(SIGNOFF_LOGS)/sagunto_tsc_eco1.log 2>&1 & eco1=$$!; \
-	wait $$top || status=1; \
-	wait $$eco1 || status=1; \
-	cat $(SIGNOFF_LOGS)/sagunto_tsc.log $(SIGNOFF_LOGS)/sagunto_tsc_eco1.log; \
+	status=0; pids=""; \
+	$(MAKE) route-top eco1-layout > $(SIGNOFF_LOGS)/layout.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) route-lane-1100 abstract-lane-1100 route-top-1100 g1100-src THREADS=$(SIGNOFF_GRADE_CORES) \
+	  > $(SIGNOFF_LOGS)/layout_1100.log 2>&1 & pids="$$pids $$!"; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -24 $(SIGNOFF_LOGS)/layout.log $(SIGNOFF_LOGS)/layout_1100.log; \
+	date -u +"layouts done %F %T UTC"; \
+	test $$status -eq 0 || exit 1; \
+	pids=""; \
+	$(call signoff-background,tsc_lane,$(SIGNOFF_CORES),$(SIGNOFF_FLAGS)); \
+	$(call signoff-background,tsc_lane_1100,$(SIGNOFF_GRADE_CORES)); \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(SIGNOFF_LOGS)/tsc_lane.log $(SIGNOFF_LOGS)/tsc_lane_1100.log; \
+	date -u +"lanes signed off %F %T UTC"; \
+	pids=""; \
+	$(call signoff-background,sagunto_tsc,$(SIGNOFF_TOP_CORES)); \
+	$(call signoff-background,sagunto_tsc_eco1,$(SIGNOFF_TOP_CORES)); \
+	$(call signoff-background,sagunto_tsc_1100,$(SIGNOFF_TOP_CORES)); \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(SIGNOFF_LOGS)/sagunto_tsc.log $(SIGNOFF_LOGS)/sagunto_tsc_eco1.log $(SIGNOFF_LOGS)/sagunto_tsc_1100.log; \
 	date -u +"tops signed off %F %T UTC"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || { echo "project check $$check: FAIL"; status=1; }; \

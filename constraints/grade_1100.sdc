@@ -10,3 +10,8 @@ set ::clock_period 909
 # derived with the lane's port budgets in its sign-off configuration
 set ::lane_port_delay 605
 set ::lane_swap_delay 385
+
+# scan inputs
+# at 909 ps the lanes' scan inputs miss setup in functional operation by up
+# to 18 ps once shift mode's hold delay is on them, and the top's by more
+set ::scan_in_setup_free 1

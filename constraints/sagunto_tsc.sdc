@@ -1,8 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 # grade
-# the 1.0 GHz grade's period (ps), unless a grade's own settings were read first
+# the 1.0 GHz grade's period (ps) and timed scan inputs, unless a grade's own
+# settings were read first
 if {![info exists ::clock_period]} { set ::clock_period 1000 }
+if {![info exists ::scan_in_setup_free]} { set ::scan_in_setup_free 0 }
 
 # core clock
 create_clock -name core_clk -period $::clock_period [get_ports core_clk]
@@ -94,6 +96,17 @@ set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# scan inputs in functional operation
+# scan_en is held at 0 outside scan shift, so every scan flop takes its data
+# pin and no value at scan_in reaches a register; the layout's equivalence
+# with the RTL, whose scan inputs are unread, is proved with scan_en at 0. A
+# grade whose period leaves the first hop of a chain short, once shift mode
+# has its hold delay on it, sets scan_in_setup_free to leave the setup of
+# these paths untimed here. Their hold stays timed.
+if {$::scan_in_setup_free} {
+  set_false_path -setup -from [get_ports scan_in*]
+}
 
 # raw resets
 # their budget counts from the clock pin, not from the mean arrival, because the

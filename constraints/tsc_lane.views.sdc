@@ -1,11 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 # grade
-# the 1.0 GHz grade's period and lane budgets (ps), unless a grade's own
-# settings were read first
+# the 1.0 GHz grade's period, lane budgets (ps) and timed scan inputs, unless
+# a grade's own settings were read first
 if {![info exists ::clock_period]} { set ::clock_period 1000 }
 if {![info exists ::lane_port_delay]} { set ::lane_port_delay 635 }
 if {![info exists ::lane_swap_delay]} { set ::lane_swap_delay 300 }
+if {![info exists ::scan_in_setup_free]} { set ::scan_in_setup_free 0 }
 
 # core clock
 # The lane's constraints put the one core clock on all three pins. A timing
@@ -49,6 +50,13 @@ set core_inputs [get_ports {
 }]
 set_input_delay {*}$core -max $::lane_port_delay $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
+
+# scan inputs in functional operation
+# as in the lane's own constraints: a grade may leave their setup untimed,
+# since scan_en is held at 0 and no value at scan_in reaches a register
+if {$::scan_in_setup_free} {
+  set_false_path -setup -from [get_ports scan_in*]
+}
 
 # coefficient swap
 set_input_delay {*}$core -max $::lane_swap_delay [get_ports coef_swap]

@@ -106,7 +106,16 @@ export VT_SWAP_SHIFT_SDC = $(dir $(DESIGN_CONFIG))../../constraints/sagunto_tsc.
 
 # 1.1 GHz grade
 # The grade's make rules pass the views of its own lane and the lane clock
-# pin windows derived from that lane.
+# pin windows derived from that lane. Its pins stay where the released
+# layout has them.
 ifeq ($(FLOW_VARIANT),g1100)
 export LANE_CLOCK_WINDOWS
+export FROZEN_PINS_DEF = $(dir $(DESIGN_CONFIG))../../build/flow/sagunto_tsc/results/asap7/sagunto_tsc/base/6_final.def
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/frozen_pins.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/frozen_pins.tcl
+# In shift the pass-through's second stage is clocked before the scan clock's
+# mean arrival, and with the grade's trunk its outputs missed hold by up to
+# 31 ps at the slow corner. They take delay buffers beside their pins, from
+# the 75 ps or more of functional setup that each keeps at 909 ps.
+export OUTPUT_HOLD_PORTS = dac_out*
 endif

@@ -21,7 +21,18 @@ report_worst_slack -min
 report_tns -min
 
 global_route -start_incremental
+# A grade whose port budgets leave little for hold delay keeps the port
+# buffers as they are (SHIFT_HOLD_KEEP), so that the delay goes in beside the
+# registers rather than into a weak cell that drives the port's whole wire.
+set kept {}
+if {[info exists ::env(SHIFT_HOLD_KEEP)]} {
+  set kept [get_cells $::env(SHIFT_HOLD_KEEP)]
+  set_dont_touch $kept
+}
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+if {[llength $kept] > 0} {
+  unset_dont_touch $kept
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_shift_hold_drc.rpt -droute_end_iter 64 -verbose 1

@@ -12,6 +12,11 @@ global margin scan_margin
 set margin $::env(INPUT_HOLD_MARGIN)
 set scan_margin $::env(INPUT_HOLD_SCAN_MARGIN)
 set inputs [get_ports $::env(INPUT_HOLD_PORTS)]
+# a grade may add outputs whose registers are clocked before the mean
+set outputs {}
+if {[info exists ::env(OUTPUT_HOLD_PORTS)]} {
+  set outputs [get_ports $::env(OUTPUT_HOLD_PORTS)]
+}
 set delay_cell BUFx2_ASAP7_75t_R
 # least delay of one buffer at each corner, so that a round rarely falls short
 set step [dict create slow 25.0 fast 10.0]
@@ -42,8 +47,13 @@ set added 0
 for {set round 0} {$round < 4} {incr round} {
   set counts [dict create]
   foreach corner {slow fast} {
-    foreach path [find_timing_paths -from $inputs -path_delay min -corner $corner \
-                    -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    set paths [find_timing_paths -from $inputs -path_delay min -corner $corner \
+                 -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+    if {[llength $outputs] > 0} {
+      lappend paths {*}[find_timing_paths -to $outputs -path_delay min -corner $corner \
+                          -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+    }
+    foreach path $paths {
       set pin [get_full_name [get_property $path endpoint]]
       set slack [get_property $path slack]
       set own_margin [margin_of $path]
@@ -64,6 +74,19 @@ for {set round 0} {$round < 4} {incr round} {
 
   global_route -start_incremental
   dict for {pin count} $counts {
+    # an output gets its buffers after the net's driver, beside the pin
+    set bterm [$block findBTerm $pin]
+    if {$bterm != "NULL"} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set place [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $delay_cell -net [get_nets [[$bterm getNet] getName]] -location $place \
+          -buffer_name output_hold -net_name output_hold
+        incr added
+      }
+      continue
+    }
     set iterm [$block findITerm $pin]
     # at the pin itself, since a lane's origin lies up to 100 um from its pins
     set box [$iterm getBBox]
@@ -87,9 +110,15 @@ utl::info FLW 996 [format "%d delay buffers on the inputs, worst shift hold slac
 foreach corner {slow fast} {
   report_checks -from $inputs -path_delay min -corner $corner -format end -group_path_count 10
 }
-foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 2000 \
-                -endpoint_path_count 1 -slack_max $margin] {
+set paths [find_timing_paths -from $inputs -path_delay min -group_path_count 2000 \
+             -endpoint_path_count 1 -slack_max $margin]
+if {[llength $outputs] > 0} {
+  report_checks -to $outputs -path_delay min -format end -group_path_count 10
+  lappend paths {*}[find_timing_paths -to $outputs -path_delay min -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max $margin]
+}
+foreach path $paths {
   if {[get_property $path slack] < [margin_of $path]} {
-    utl::error FLW 997 "inputs still miss shift hold by the margin after $round rounds"
+    utl::error FLW 997 "ports still miss shift hold by the margin after $round rounds"
   }
 }

@@ -125,6 +125,10 @@ if {$view} {
   foreach clock [all_clocks] {
     set period [expr {min($period, [get_property $clock period])}]
   }
+  # a grade may keep its view some way under the period
+  if {[info exists ::env(VT_SWAP_VIEW_MARGIN)]} {
+    set period [expr {$period - $::env(VT_SWAP_VIEW_MARGIN)}]
+  }
 }
 
 # functional mode: largest slack first

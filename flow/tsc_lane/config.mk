@@ -73,12 +73,21 @@ export VT_SWAP_VIEW = 1
 export VT_SWAP_SHIFT_SDC = $(SHIFT_SDC)
 
 # 1.1 GHz grade
-# The grade keeps the netlist, outline, pins and grid of the 1.0 GHz grade,
-# whose utilization is already at the top of its band. Its flops and clock
-# buffers take lvt, whose cells have the rvt footprints: the flops launch and
-# capture sooner, and the shorter tree leaves less of the derate on the paths
-# of the timing view, which gets no common path credit.
+# The grade keeps the netlist, grid and outline of the 1.0 GHz grade, whose
+# utilization is already at the top of its band, and its pins where the
+# released layout has them. Its flops take lvt, whose cells have the rvt
+# footprints, so that they launch and capture sooner. Setup is repaired to a
+# margin of 65 ps, since at 45 ps the routed lane kept +29 ps and its view
+# asked 914 ps at core_clk, and the threshold swap keeps the view 15 ps under
+# the period. Shift mode's hold repair keeps the port buffers as they are:
+# with a port's 274 ps, a hold cell in place of one, driving the port's wire,
+# took 120 ps.
 ifeq ($(FLOW_VARIANT),g1100)
 export SCAN_FLOP_THRESHOLD = L
-export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+export SETUP_SLACK_MARGIN = 65
+export FROZEN_PINS_DEF = $(dir $(DESIGN_CONFIG))../../build/flow/tsc_lane/results/asap7/tsc_lane/base/6_final.def
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/frozen_pins.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/frozen_pins.tcl
+export SHIFT_HOLD_KEEP = input*
+export VT_SWAP_VIEW_MARGIN = 15
 endif

@@ -65,7 +65,8 @@ place-lane-1100: $(G1100_LANE_RESULTS)/1_synth.odb
 	  | tee $(G1100_LANE_REPORTS)/placed_cells.txt
 	grep -v "^ " $(G1100_LANE_REPORTS)/placed_timing.txt | head -12
 
-$(G1100_LANE_RESULTS)/3_place.odb: $(G1100_LANE_RESULTS)/1_synth.odb $(STAMPS)/lane-place.sha256
+# the pins stay where the released lane has them
+$(G1100_LANE_RESULTS)/3_place.odb: $(G1100_LANE_RESULTS)/1_synth.odb $(STAMPS)/lane-place.sha256 $(LANE_RESULTS)/6_final.gds
 	$(MAKE) place-lane-1100 RESTART=floorplan
 
 route-lane-1100: $(G1100_LANE_RESULTS)/6_final.gds
@@ -119,7 +120,7 @@ place-top-1100: $(G1100_TOP_RESULTS)/1_synth.odb
 	  -- $(G1100_TOP_RESULTS)/3_place.def | tee $(G1100_TOP_REPORTS)/placed_cells.txt
 	grep -v "^ " $(G1100_TOP_REPORTS)/placed_timing.txt | head -12
 
-$(G1100_TOP_RESULTS)/3_place.odb: $(G1100_TOP_RESULTS)/1_synth.odb $(STAMPS)/top-place.sha256
+$(G1100_TOP_RESULTS)/3_place.odb: $(G1100_TOP_RESULTS)/1_synth.odb $(STAMPS)/top-place.sha256 $(TOP_RESULTS)/6_final.gds
 	$(MAKE) place-top-1100 RESTART=floorplan
 
 route-top-1100: $(G1100_TOP_RESULTS)/6_final.gds
@@ -228,3 +229,24 @@ slvt-check-1100: $(G1100_TOP_RESULTS)/6_final.gds
 	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) --max-slvt $(SLVT_LIMIT) -- $(G1100_LANE_RESULTS)/6_final.v | tail -2
 	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) $(SRAM_LEFS) $(G1100_LANE_ABSTRACT)/tsc_lane.lef \
 	  --max-slvt $(SLVT_LIMIT) --block 4 $(G1100_LANE_RESULTS)/6_final.v -- $(G1100_TOP_RESULTS)/6_final.v | tail -3
+
+# hand-off views of both levels of the grade, written from the grade's
+# sign-off parasitics and compared with its sign-off, as for release 1.2
+.PHONY: views-1100 trunk-plan-1100
+
+views-1100: $(G1100)/tsc_lane.sdc $(G1100)/tsc_lane.views.sdc $(G1100)/sagunto_tsc.sdc
+	$(MAKE) views-lane views-check-lane views-top views-check-top VIEWS_FUNC_SDC_DIR=$(G1100) \
+	  VIEWS_LANE=tsc_lane_1100 LANE_RESULTS=$(G1100_LANE_RESULTS) LANE_ABSTRACT=$(G1100_LANE_ABSTRACT) \
+	  LANE_VIEW_SDC=$(G1100)/tsc_lane.views.sdc VIEWS_LANE_SIGNOFF=$(G1100_SIGNOFF)/tsc_lane_1100 \
+	  VIEWS_TOP=sagunto_tsc_1100 VIEWS_TOP_RESULTS=$(G1100_TOP_RESULTS) VIEWS_SIGNOFF=$(G1100_SIGNOFF)/sagunto_tsc_1100
+
+# the trunk plan of the grade's routed top
+trunk-plan-1100: private TOP_RESULTS := $(G1100_TOP_RESULTS)
+trunk-plan-1100: private TOP_REPORTS := $(G1100_TOP_REPORTS)
+trunk-plan-1100: private LANE_ABSTRACT := $(G1100_LANE_ABSTRACT)
+trunk-plan-1100: $(G1100_TOP_RESULTS)/6_final.gds
+	$(call TRUNK_PLAN,slow,SS)
+	$(call TRUNK_PLAN,fast,FF)
+	$(PYTHON) scripts/trunk_plan.py --run $(G1100_RUN) --slow $(G1100_TOP_REPORTS)/trunk_plan_slow.txt \
+	  --fast $(G1100_TOP_REPORTS)/trunk_plan_fast.txt --output doc/trunk_plan_1100.rst \
+	  --title "Clock trunk plan, 1.1 GHz grade" --target "make trunk-plan-1100"
