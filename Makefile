@@ -394,48 +394,48 @@ early-top: $(TOP_SYNTH)/sagunto_tsc.v
 	signoff run signoff/sagunto_tsc.toml --early $(TOP_SYNTH)/sagunto_tsc.v
 
 # whole sign-off: both levels from the RTL to GDS, then eco1 on the routed
-# top, and beside them both levels of the 1.1 GHz grade; the sign-off command
-# on both lanes side by side, then on the three tops side by side, and the
-# project's own checks of scan, trunk, bumps, flat timing, reset, floorplan
-# and thresholds on every top and lane. Each check runs even when one before
-# it fails; the target fails if any did. SIGNOFF_FLAGS=--record writes the
-# runs' figures into runs/signoff.csv, so it is only passed to the release
-# lane's run, and the other levels' figures are compared with their committed
-# rows.
+# top, and beside them both levels of the 1.1 GHz grade, whose top takes its
+# pins from release 1.1's routed top; the sign-off command on both lanes,
+# then on the three tops side by side, and the project's own checks of scan,
+# trunk, bumps, flat timing, reset, floorplan and thresholds on every top and
+# lane. Each check runs even when one before it fails; the target fails if
+# any did. SIGNOFF_FLAGS=--record writes the runs' figures into
+# runs/signoff.csv, so it is only passed to the release lane's run, and the
+# other levels' figures are compared with their committed rows.
 SIGNOFF_CORES ?= $(THREADS)
 SIGNOFF_GRADE_CORES ?= 7
+SIGNOFF_LANE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 5
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(CURDIR)/build/signoff-logs
 SIGNOFF_CHECKS := scan-shift-lane scan-shift-top trunk-report bump-sources flat-timing clock-report \
   reset-check check-floorplan slvt-check eco1-checks checks-1100
 
-# $(1) configuration, $(2) cores, $(3) flags
-signoff-background = signoff run signoff/$(1).toml -j $(2) $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1 & pids="$$pids $$!"
+# $(1) log name, then the command, which runs in the background
+in-background = { $(2); } > $(SIGNOFF_LOGS)/$(1).log 2>&1 & pids="$$pids $$!"
+wait-all = for pid in $$pids; do wait $$pid || status=1; done; pids=""
 
 signoff:
 	date -u +"sign-off started %F %T UTC"
 	$(MAKE) route-lane abstract-lane eco1-src
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; pids=""; \
-	$(MAKE) route-top eco1-layout > $(SIGNOFF_LOGS)/layout.log 2>&1 & pids="$$pids $$!"; \
-	$(MAKE) route-lane-1100 abstract-lane-1100 route-top-1100 g1100-src THREADS=$(SIGNOFF_GRADE_CORES) \
-	  > $(SIGNOFF_LOGS)/layout_1100.log 2>&1 & pids="$$pids $$!"; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	tail -24 $(SIGNOFF_LOGS)/layout.log $(SIGNOFF_LOGS)/layout_1100.log; \
-	date -u +"layouts done %F %T UTC"; \
+	$(call in-background,layout,$(MAKE) route-top eco1-layout); \
+	$(call in-background,layout_1100,$(MAKE) route-lane-1100 abstract-lane-1100 g1100-src THREADS=$(SIGNOFF_GRADE_CORES)); \
+	$(wait-all); \
+	tail -n 24 $(SIGNOFF_LOGS)/layout.log $(SIGNOFF_LOGS)/layout_1100.log; \
 	test $$status -eq 0 || exit 1; \
-	pids=""; \
-	$(call signoff-background,tsc_lane,$(SIGNOFF_CORES),$(SIGNOFF_FLAGS)); \
-	$(call signoff-background,tsc_lane_1100,$(SIGNOFF_GRADE_CORES)); \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	cat $(SIGNOFF_LOGS)/tsc_lane.log $(SIGNOFF_LOGS)/tsc_lane_1100.log; \
-	date -u +"lanes signed off %F %T UTC"; \
-	pids=""; \
-	$(call signoff-background,sagunto_tsc,$(SIGNOFF_TOP_CORES)); \
-	$(call signoff-background,sagunto_tsc_eco1,$(SIGNOFF_TOP_CORES)); \
-	$(call signoff-background,sagunto_tsc_1100,$(SIGNOFF_TOP_CORES)); \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	date -u +"release layouts and grade lane done %F %T UTC"; \
+	$(call in-background,layout_top_1100,$(MAKE) route-top-1100 THREADS=$(SIGNOFF_GRADE_CORES)); \
+	$(call in-background,lanes,signoff run signoff/tsc_lane.toml -j $(SIGNOFF_LANE_CORES) $(SIGNOFF_FLAGS); \
+	  signoff run signoff/tsc_lane_1100.toml -j $(SIGNOFF_LANE_CORES)); \
+	$(wait-all); \
+	tail -n 24 $(SIGNOFF_LOGS)/layout_top_1100.log; cat $(SIGNOFF_LOGS)/lanes.log; \
+	date -u +"grade top done, lanes signed off %F %T UTC"; \
+	$(call in-background,sagunto_tsc,signoff run signoff/sagunto_tsc.toml -j $(SIGNOFF_TOP_CORES)); \
+	$(call in-background,sagunto_tsc_eco1,signoff run signoff/sagunto_tsc_eco1.toml -j $(SIGNOFF_TOP_CORES)); \
+	$(call in-background,sagunto_tsc_1100,signoff run signoff/sagunto_tsc_1100.toml -j $(SIGNOFF_TOP_CORES)); \
+	$(wait-all); \
 	cat $(SIGNOFF_LOGS)/sagunto_tsc.log $(SIGNOFF_LOGS)/sagunto_tsc_eco1.log $(SIGNOFF_LOGS)/sagunto_tsc_1100.log; \
 	date -u +"tops signed off %F %T UTC"; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -461,10 +461,15 @@ check-floorplan-top: $(TOP_RESULTS)/3_place.odb
 # limit, which must fail
 SLVT_LIMIT := 32
 
+# the count's last lines; a pipe into tail would hide the count's failure
+# $(1) the count's arguments, $(2) lines
+slvt-count = out=$$(mktemp) && { $(PYTHON) scripts/count_cells.py $(1) > $$out || { cat $$out; rm -f $$out; exit 1; }; } \
+  && tail -n $(2) $$out && rm -f $$out
+
 slvt-check: $(TOP_RESULTS)/6_final.gds
-	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) --max-slvt $(SLVT_LIMIT) -- $(LANE_RESULTS)/6_final.v | tail -2
-	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef \
-	  --max-slvt $(SLVT_LIMIT) -- $(TOP_RESULTS)/6_final.v | tail -2
+	$(call slvt-count,--lef $(CELL_LEFS) --max-slvt $(SLVT_LIMIT) -- $(LANE_RESULTS)/6_final.v,2)
+	$(call slvt-count,--lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef \
+	  --max-slvt $(SLVT_LIMIT) -- $(TOP_RESULTS)/6_final.v,2)
 	if $(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) --max-slvt $(SLVT_LIMIT) -- tests/cases/slvt_heavy.v \
 	  > $(BUILD)/slvt_heavy.log 2>&1; then \
 	  echo "slvt check: passed a netlist with 67% slvt"; exit 1; \

@@ -108,8 +108,8 @@ eco1-check-floorplan: $(ECO1_RESULTS)/6_final.gds
 	  --lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef --chains 4 --self-test
 
 eco1-slvt-check: $(ECO1_RESULTS)/6_final.gds
-	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef \
-	  --max-slvt $(SLVT_LIMIT) -- $(ECO1_RESULTS)/6_final.v | tail -2
+	$(call slvt-count,--lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/tsc_lane.lef \
+	  --max-slvt $(SLVT_LIMIT) -- $(ECO1_RESULTS)/6_final.v,2)
 
 # sign-off of the ECO'd top, from the project's root
 eco1-signoff: $(ECO1_RESULTS)/6_final.gds

@@ -226,9 +226,9 @@ check-floorplan-1100: $(G1100_LANE_RESULTS)/3_place.odb $(G1100_TOP_RESULTS)/3_p
 
 # slvt share of each level and of the whole design, with its four lanes
 slvt-check-1100: $(G1100_TOP_RESULTS)/6_final.gds
-	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) --max-slvt $(SLVT_LIMIT) -- $(G1100_LANE_RESULTS)/6_final.v | tail -2
-	$(PYTHON) scripts/count_cells.py --lef $(CELL_LEFS) $(SRAM_LEFS) $(G1100_LANE_ABSTRACT)/tsc_lane.lef \
-	  --max-slvt $(SLVT_LIMIT) --block 4 $(G1100_LANE_RESULTS)/6_final.v -- $(G1100_TOP_RESULTS)/6_final.v | tail -3
+	$(call slvt-count,--lef $(CELL_LEFS) --max-slvt $(SLVT_LIMIT) -- $(G1100_LANE_RESULTS)/6_final.v,2)
+	$(call slvt-count,--lef $(CELL_LEFS) $(SRAM_LEFS) $(G1100_LANE_ABSTRACT)/tsc_lane.lef \
+	  --max-slvt $(SLVT_LIMIT) --block 4 $(G1100_LANE_RESULTS)/6_final.v -- $(G1100_TOP_RESULTS)/6_final.v,3)
 
 # hand-off views of both levels of the grade, written from the grade's
 # sign-off parasitics and compared with its sign-off, as for release 1.2
