@@ -41,14 +41,15 @@ CLOCK_TRIM := run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_trim.tcl RUN_LOG_NAME_
 # content stamps
 # The stages below depend on a checksum of their source files rather than on
 # the files' dates, so a fresh checkout or a touched file redoes nothing. A
-# stamp is rewritten only when a checksum changes.
+# stamp is rewritten only when a checksum changes, from a file of its own,
+# since make signoff runs two builds side by side.
 STAMPS := $(BUILD)/stamps
 
 define stamp-rule
 $(STAMPS)/$(1).sha256: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && sha256sum $(2) > $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: FORCE
