@@ -202,8 +202,14 @@ route-top: $(TOP_RESULTS)/6_final.gds
 
 $(eval $(call stamp-rule,top-route,$(ROUTE_HOOKS) flow/scripts/top_pre_cts.tcl \
   flow/scripts/top_post_cts.tcl flow/scripts/top_input_hold.tcl constraints/sagunto_tsc.shift.sdc \
-  flow/scripts/clock_trim.tcl flow/scripts/clock_arrival.tcl constraints/tsc_lane.arrival.tcl))
-# $(1) name of the level's layout call, $(2) results, $(3) reports
+  flow/scripts/clock_trim.tcl flow/scripts/clock_arrival.tcl constraints/tsc_lane.arrival.tcl \
+  flow/scripts/setup_eco.tcl))
+# setup ECO on the routed top, after the clock trim, for a variant that asks
+# for it
+SETUP_ECO := run RUN_SCRIPT=$(CURDIR)/flow/scripts/setup_eco.tcl RUN_LOG_NAME_STEM=5_6_setup_eco
+
+# $(1) name of the level's layout call, $(2) results, $(3) reports, $(4) 1
+# for the setup ECO
 define route-top-steps
 	$(call $(1),clean_cts clean_route clean_finish)
 	$(call $(1),route)
@@ -211,6 +217,8 @@ define route-top-steps
 	$(call $(1),$(CLOCK_TRIM_PLAN))
 	$(call $(1),$(CLOCK_TRIM))
 	cp $(2)/5_5_clock_trim.odb $(2)/5_route.odb
+	$(if $(4),$(call $(1),$(SETUP_ECO)))
+	$(if $(4),cp $(2)/5_6_setup_eco.odb $(2)/5_route.odb)
 	$(call $(1),finish)
 	grep -v "^ " $(3)/routed_timing.txt | head -24
 endef

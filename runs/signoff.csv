@@ -47,3 +47,19 @@ tsc_lane,setup_slack_ns,0.048912
 tsc_lane,synth_cells,28488
 tsc_lane,timed_endpoints,15666
 tsc_lane,wire_length_um,206385
+tsc_lane_1100,bench_cycles,4111
+tsc_lane_1100,bench_latency_cycles,20
+tsc_lane_1100,bench_samples_per_cycle,8
+tsc_lane_1100,cell_area_um2,4664.52
+tsc_lane_1100,core_area_um2,7638.17
+tsc_lane_1100,die_area_um2,8049.99
+tsc_lane_1100,excepted_endpoints,86
+tsc_lane_1100,exceptions,9
+tsc_lane_1100,hold_slack_ns,0.01439
+tsc_lane_1100,max_delays_ns,0.909
+tsc_lane_1100,period_ns,0.909
+tsc_lane_1100,power_mw,13.2043
+tsc_lane_1100,setup_slack_ns,0.048272
+tsc_lane_1100,synth_cells,28488
+tsc_lane_1100,timed_endpoints,15662
+tsc_lane_1100,wire_length_um,206840

@@ -118,4 +118,19 @@ export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/frozen_pins.tcl
 # 31 ps at the slow corner. They take delay buffers beside their pins, from
 # the 75 ps or more of functional setup that each keeps at 909 ps.
 export OUTPUT_HOLD_PORTS = dac_out*
+# tdd_rx_en keeps 329 ps at 909 ps, and four shift hold buffers left it 28 ps
+# short, so it takes the scan inputs' margin.
+export INPUT_HOLD_SCAN_PORTS = scan_in* tdd_rx_en
+# The lanes' branch came 10 to 15 ps before the core_clk windows, and the
+# trim could not move those pins without pushing shadow_clk out of its
+# window, so the trunk's aim is taken from the core_clk window. The branch's
+# delay comes in steps of about 30 ps, so its pins then lie up to 14 ps
+# after their windows, which the trim cannot take back.
+export LANE_WINDOW_AIM = 1
+# The setup ECO after the clock trim takes out functional hold buffers where
+# an endpoint misses setup and hold leaves room in both modes. A buffer
+# not on the fast hold path counts at 15 ps.
+export SETUP_ECO_MARGIN = 5
+export SETUP_ECO_HOLD_MARGIN = 10
+export SETUP_ECO_FAST_DELAY = 15
 endif

@@ -22,10 +22,18 @@ set delay_cell BUFx2_ASAP7_75t_R
 set step [dict create slow 25.0 fast 10.0]
 
 # the scan inputs keep a smaller margin, since their functional setup pays
-# for each buffer about twice what it gives at the fast corner
+# for each buffer about twice what it gives at the fast corner; a grade may
+# name more inputs whose setup is short (INPUT_HOLD_SCAN_PORTS)
+global narrow_ports
+set narrow_ports [expr {[info exists ::env(INPUT_HOLD_SCAN_PORTS)] ? $::env(INPUT_HOLD_SCAN_PORTS) : "scan_in*"}]
 proc margin_of {path} {
   set start [get_full_name [get_property $path startpoint]]
-  expr {[string match scan_in* $start] ? $::scan_margin : $::margin}
+  foreach pattern $::narrow_ports {
+    if {[string match $pattern $start]} {
+      return $::scan_margin
+    }
+  }
+  return $::margin
 }
 
 proc extract {spef} {

@@ -234,6 +234,14 @@ for {set round 0} {$round < 6} {incr round} {
     set aim [tcl::mathfunc::max {*}[dict values [dict filter $means script {name mean} {
       expr {![dict exists $scan_pins $name]}
     }]]]
+    # A speed grade whose lane clock windows lie later than its lanes'
+    # branch (LANE_WINDOW_AIM) takes the aim from the core_clk window, so
+    # that every region, the lanes' branch too, is brought there.
+    if {[info exists ::env(LANE_WINDOW_AIM)] && $::env(LANE_WINDOW_AIM)} {
+      source $::env(LANE_CLOCK_WINDOWS)
+      lassign [dict get $lane_clock_windows func slow core_clk] nominal
+      set aim [expr {max($aim, $nominal + [dict get $inside tsc_lane/core_clk])}]
+    }
   }
   utl::info FLW 987 "round $round, aim [format %.0f $aim], mean arrivals: [dict map {name mean} $means {format %.0f $mean}]"
   set added 0

@@ -128,7 +128,7 @@ route-top-1100: $(G1100_TOP_RESULTS)/6_final.gds
 $(G1100_TOP_RESULTS)/6_final.gds: private RUN := $(G1100_RUN)
 $(G1100_TOP_RESULTS)/6_final.gds: $(G1100_TOP_RESULTS)/3_place.odb $(STAMPS)/top-route.sha256 \
   $(G1100_LANE_RESULTS)/6_final.gds $(G1100_WINDOWS)
-	$(call route-top-steps,G1100_TOP_LAYOUT,$(G1100_TOP_RESULTS),$(G1100_TOP_REPORTS))
+	$(call route-top-steps,G1100_TOP_LAYOUT,$(G1100_TOP_RESULTS),$(G1100_TOP_REPORTS),1)
 
 early-top-1100: $(G1100_TOP_SYNTH)/sagunto_tsc.v $(G1100)/design.json
 	signoff run signoff/sagunto_tsc_1100.toml --early $(G1100_TOP_SYNTH)/sagunto_tsc.v
