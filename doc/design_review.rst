@@ -431,3 +431,88 @@ release 1.2 (Sagunto-TSC release 1.2).
        says that the swap stays bound. Listed as an open proposal.
      - bench run ``+test=coef`` (field and bit 1 read after a configuration
        reset while a bound swap waits), ``+test=axi`` (bit 1 read only)
+
+1.1 GHz grade review
+--------------------
+
+The plan of the 1.1 GHz grade (Sagunto-TSC architecture, section 1.1 GHz
+grade) was reviewed in one round against the requirements, the whole plan,
+the grade's limits and the run records of release 1.2, by reading only. The
+gate enables' setup, the AXI budget of 788 ps, the top's raw resets, the
+static drop and the bench's period option were worked through and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - Scaling the lane's sign-off slack (+48.9 ps) left it 42 ps short at
+       909 ps, but the top checks the least period of the lane's timing view
+       at each ``core_clk`` pin, which takes no common path credit and read
+       about 60 ps above the lane's own timing. The lane was about 90 ps
+       short.
+     - serious
+     - The lane is judged by its view's least period, at most 909 ps at
+       every clock pin. The threshold swap keeps it 15 ps under the period.
+     - grade top's sign-off (the lane's view at each pin); ``make
+       views-1100`` against the lane's sign-off
+   * - G2
+     - The lane's floorplan utilization is 57.5%, the top of its band, in an
+       outline that the grade keeps. A register per FIR stage or synthesis at
+       909 ps (3.7% more cell area) leaves the band.
+     - serious
+     - The grade's lane keeps the release netlist: lvt flops on the same
+       footprints, a repair margin of 65 ps and the threshold swap.
+     - ``make check-floorplan-1100``; run record 1.1 GHz grade closure
+   * - G3
+     - A register in each FIR stage makes the root gate's drain 19 cycles,
+       not 16, and capture pairs samples of different frames; the locked
+       bench's window check fails at the first slot edge.
+     - serious
+     - No FIR-stage register. No RTL change was needed.
+     - the locked bench on the grade's RTL (sign-off ``bench``)
+   * - G4
+     - Each level can pass alone while the exchange into the lanes (about
+       -25 ps) and the swap strobe (about -5 ps) miss at 909 ps; the
+       exchange takes 331 ps outside the lanes, not 300.
+     - serious
+     - Lane port budgets of 605 ps from the measured exchange; the swap
+       strobe split 385 and 494 ps from its measured path; flat timing
+       closes both.
+     - ``make flat-timing-1100`` in both modes at both corners; ``make
+       swap-paths-1100``
+   * - G5
+     - ``scan_in`` into the lanes keeps the 0.5 ns input budget with the
+       shift hold delay on its path, about -67 ps at 909 ps.
+     - serious
+     - The scan inputs' setup is left untimed in ``func`` by the grade's
+       settings, at both levels: ``scan_en`` is held at 0 there, and
+       sign-off's ``equiv`` and ``rtl`` prove the layouts equal to the RTL,
+       whose scan inputs are unread, with ``scan_en`` at 0. Hold stays timed.
+     - grade sign-off (``slack``, ``exceptions``, ``equiv``) in ``func``;
+       ``make scan-shift-top-1100``
+   * - G6
+     - ``ID`` is unchanged, so software cannot tell the grade from release
+       1.2.
+     - minor
+     - None in the RTL: the grade changes no function, and the speed bin is
+       the chip's to record.
+     - the locked bench, ``+test=axi``
+   * - G7
+     - Sign-off holds port registers within 5% of the period of their mean
+       clock arrival, 45.5 ps at 909 ps; the release figure was not recorded.
+     - minor
+     - The grade's figure is recorded.
+     - grade sign-off (``clocks``)
+   * - G8
+     - The lane clock pin windows at the top are figures of the released
+       lane and no longer hold once the lane is built again.
+     - minor
+     - ``scripts/lane_windows.py`` moves each window by the change of the
+       grade lane's mean latency behind the pin.
+     - ``make trunk-report-1100``

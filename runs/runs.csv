@@ -27,3 +27,12 @@ release,sagunto_tsc,gds,20.06,0,13.76,0,0,,make signoff of commit 7800798 from a
 trim,sagunto_tsc,gds,20.06,0,13.76,0,0,,clock trim stage (commit f5ab12d): every lane pin window met; flat hold -5.0 ps inside lane 1 at the fast corner; stage taken out
 release-1.1,sagunto_tsc,gds,20.06,0,13.76,0,0,,make signoff of commit 00b6f77 from a clean clone: the release layout with the clock trim (core_clk paired with shadow_clk); whole sign-off PASS; every lane pin window met; flat hold +2.5 ps
 release-1.2,sagunto_tsc_eco1,gds,20.06,0,13.76,0,0,,make signoff of commit 41e0540 from a clean clone: eco1 on release 1.1's routed top (77 cells added; none moved; 122 nets routed again); whole sign-off PASS; every lane pin window met; flat hold +2.8 ps
+g1100-1,tsc_lane_1100,gds,29.35,0,14.72,0,0,,1.1 GHz grade at 909 ps (commit 0125311): release netlist; lvt flops and lvt clock tree; margin 45 ps; view 913.9 ps at core_clk
+g1100-1,sagunto_tsc_1100,gds,-28.37,-151.12,14.70,0,0,,grade top with lane g1100-1: only scan_in into the lanes misses setup; dac_out misses shift hold by 31 ps
+g1100-2,tsc_lane_1100,gds,-17.89,-26.26,15.01,0,0,,margin 65 ps: view 889.3 ps; scan_in misses setup after the shift hold step's hold cells
+g1100-3,tsc_lane_1100,gds,-35.68,-35.68,14.71,0,0,,scan_in setup untimed in func; s1_peer misses setup after the shift hold step's hold cells
+g1100-4,tsc_lane_1100,gds,-33.00,-166.27,14.55,0,0,,pins from release 1.1's DEF; rvt clock tree; coef_data and s1_peer miss setup; view 909.0 ps
+g1100-6,tsc_lane_1100,gds,42.71,0,14.55,0,0,,port buffers kept in the shift hold step; view 893.0 ps; 21.4% slvt (commit fdd9878)
+g1100-2,sagunto_tsc_1100,gds,-42.67,-42.67,10.04,0,0,,grade top with lane g1100-6: tdd_rx_en misses setup by 27.8 ps behind six hold buffers; the clock trim stopped the run (a shadow_clk pin 1 ps out of its window)
+g1100-3,sagunto_tsc_1100,gds,-18.14,-18.14,11.54,0,0,,tdd_rx_en takes the scan inputs' shift hold margin; the trunk's aim from the core_clk window: every trunk target met, 26 lane pin windows missed by up to 13.1 ps
+g1100-3-eco,sagunto_tsc_1100,gds,0.84,0,11.54,0,0,,setup ECO takes one functional hold buffer off tdd_rx_en (commit d6e39f1); sign-off OPEN on the bench's tx_clk only: setup +8.7 ps; hold +13.2 ps; IR 1.19%

@@ -15,6 +15,22 @@ sagunto_tsc,setup_slack_ns,0.023962
 sagunto_tsc,synth_cells,10815
 sagunto_tsc,timed_endpoints,13922
 sagunto_tsc,wire_length_um,450851
+sagunto_tsc_1100,bench_cycles,4111
+sagunto_tsc_1100,bench_latency_cycles,20
+sagunto_tsc_1100,bench_samples_per_cycle,8
+sagunto_tsc_1100,cell_area_um2,3309.46
+sagunto_tsc_1100,core_area_um2,75293.5
+sagunto_tsc_1100,die_area_um2,76701.2
+sagunto_tsc_1100,excepted_endpoints,36
+sagunto_tsc_1100,exceptions,9
+sagunto_tsc_1100,hold_slack_ns,0.01321
+sagunto_tsc_1100,max_delays_ns,0.909
+sagunto_tsc_1100,period_ns,0.909
+sagunto_tsc_1100,power_mw,108.1
+sagunto_tsc_1100,setup_slack_ns,0.008707
+sagunto_tsc_1100,synth_cells,11273
+sagunto_tsc_1100,timed_endpoints,13894
+sagunto_tsc_1100,wire_length_um,456833
 sagunto_tsc_eco1,bench_cycles,4111
 sagunto_tsc_eco1,bench_latency_cycles,20
 sagunto_tsc_eco1,bench_samples_per_cycle,8

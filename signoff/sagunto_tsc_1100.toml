@@ -23,3 +23,11 @@ sdc = ["constraints/sagunto_tsc.shift.sdc"]
 [frozen]
 start = "build/flow/sagunto_tsc/results/asap7/sagunto_tsc/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# scan inputs in functional operation
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0 in functional operation, so every scan flop takes its data pin and no value at scan_in reaches a register; the grade's constraints leave this setup untimed, and the hold stays timed"

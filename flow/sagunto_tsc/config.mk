@@ -124,7 +124,7 @@ export INPUT_HOLD_SCAN_PORTS = scan_in* tdd_rx_en
 # The lanes' branch came 10 to 15 ps before the core_clk windows, and the
 # trim could not move those pins without pushing shadow_clk out of its
 # window, so the trunk's aim is taken from the core_clk window. The branch's
-# delay comes in steps of about 30 ps, so its pins then lie up to 14 ps
+# delay comes in steps of about 30 ps, so its pins then lie up to 13 ps
 # after their windows, which the trim cannot take back.
 export LANE_WINDOW_AIM = 1
 # The setup ECO after the clock trim takes out functional hold buffers where

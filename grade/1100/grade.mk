@@ -250,3 +250,8 @@ trunk-plan-1100: $(G1100_TOP_RESULTS)/6_final.gds
 	$(PYTHON) scripts/trunk_plan.py --run $(G1100_RUN) --slow $(G1100_TOP_REPORTS)/trunk_plan_slow.txt \
 	  --fast $(G1100_TOP_REPORTS)/trunk_plan_fast.txt --output doc/trunk_plan_1100.rst \
 	  --title "Clock trunk plan, 1.1 GHz grade" --target "make trunk-plan-1100"
+
+.PHONY: picture-top-1100
+
+picture-top-1100: $(G1100_TOP_RESULTS)/6_final.gds
+	$(call run-picture,flow/scripts/picture.tcl,$(G1100_TOP_REPORTS)/picture.log,DEF_FILE=$(G1100_TOP_RESULTS)/6_final.def LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(G1100_LANE_ABSTRACT)/tsc_lane.lef" IMAGE=runs/sagunto_tsc_1100_routed.png IMAGE_WIDTH=1200)

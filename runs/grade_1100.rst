@@ -1,0 +1,274 @@
+1.1 GHz grade closure
+=====================
+
+The 1.1 GHz grade runs every 1.0 GHz clock at 909 ps and ``cfg_clk`` at
+1.818 ns, with release 1.2's function and release 1.1's outline, pins and
+floorplan (Sagunto-TSC architecture, section 1.1 GHz grade). Both levels are
+built from the flow scripts and constraints of release 1.2 in the layout
+variant ``g1100``. This record covers the runs that decided the grade's
+settings, with the failing paths, their cause and the fix.
+
+Start
+-----
+
+The plan's deficits at 909 ps were the lane's timing view (about 90 ps short
+at ``core_clk``), the top's estimator product (about -67 ps), the exchange and
+the swap strobe into the lanes in flat timing, and ``scan_in`` into the lanes
+in functional mode.
+
+The grade's constraints are the levels' own, read after a short file of
+settings (``constraints/grade_1100.sdc``): the period, the lane's port budget
+of 605 ps each way from the measured exchange of 331 ps, the swap strobe's
+split of 385 ps to the top and 494 ps to the lane from its measured path
+(both derived in ``signoff/tsc_lane_1100.toml``), and the scan inputs' setup
+in functional mode left untimed. Without the settings the constraints give
+the 1.0 GHz grade's figures: the lane's synthesis from them gave the
+release netlist byte for byte, and a sign-off of the release lane rebuilt
+from them gave ``SIGNOFF PASS`` with every recorded figure equal.
+
+Lane
+----
+
+Synthesis at 909 ps (the lane's RTL is unchanged by eco1) gave 30,079 cells
+and 4,228.0 um2, 3.7% over the release netlist's 4,076.2 um2, and estimated
+the clock missed by 25 ps. The lane's floorplan utilization is 57.5%, the top
+of its band of 56% +/- 1.5, so that netlist would leave the band. The grade's
+lane starts from the release netlist, and the levers keep its cell area.
+
+======  ==================================================  =========  =========  ======  ===========
+run     change                                              setup      hold       slvt    view at
+                                                                                          core_clk
+======  ==================================================  =========  =========  ======  ===========
+1       lvt flops (same footprints) and an lvt clock         +29.4 ps   +14.7 ps   15.9%   913.9 ps
+        tree, repair margin 45 ps
+2       repair margin 65 ps                                  -17.9 ps   +15.0 ps   6.4%    889.3 ps
+3       ``scan_in`` setup untimed in ``func``                -35.7 ps   +14.7 ps   5.6%    900.9 ps
+4       pins from release 1.1's DEF, the rvt tree of the     -33.0 ps   +14.6 ps   6.5%    909.0 ps
+        1.0 GHz grade
+6       port buffers kept as they are in the shift hold      +42.7 ps   +14.6 ps   21.4%   893.0 ps
+        step, the swap keeps the view 15 ps under 909 ps
+======  ==================================================  =========  =========  ======  ===========
+
+Setup and hold are the flow's routed figures after the threshold swap, at
+the slow and fast corners; the view is the least period of the lane's timing
+view at ``core_clk``, which the top checks against 909 ps. Run 5 repeated
+run 4 with an option of the hold repair that changed nothing.
+
+Run 1 met setup, but the view asked 914 ps. The view takes no common path
+credit, so it reads about 34 ps above the lane's own worst path, as at
+1.0 GHz (994.5 ps at +38.6 ps). A repair margin of 65 ps took the view to
+889 ps.
+
+Runs 2 to 4 then missed setup on port paths, first ``scan_in`` and then
+``coef_data`` and ``s1_peer``:
+
+.. code-block:: text
+
+   coef_data[103] (in)                        796.63
+   input57/Y (HB1xp67_ASAP7_75t_R)  9.92 fF  +120.51  slew 230.60
+   hold4087/Y (HB2xp67_ASAP7_75t_R)          +111.05
+   u_io.coef_data_q[103]$_DFF_P_/D           1028.22  required 995.23  slack -33.00
+
+The port buffer was a ``BUFx2`` up to detailed routing. The shift mode hold
+step, which reads only the shift constraints, turned it into a hold cell
+that drives the port's whole wire, and a second hold cell followed. At
+1.0 GHz a port keeps 335 ps inside the lane, and such a path fitted; at
+909 ps it keeps 274 ps. In the grade the step keeps the port buffers as they
+are (``SHIFT_HOLD_KEEP``), and the hold delay goes in beside the registers.
+
+The lvt clock tree of run 1 had its three core pins at 129, 185 and 147 ps
+mean latency (release 1.1: 144, 160, 139 ps). Port budgets count from the
+mean arrival, so the input registers on ``core_clk`` lost about 40 ps, and
+the top's lane clock windows moved by up to 25 ps. The grade keeps the rvt
+tree; run 6 has 145, 159 and 143 ps, and its windows lie within 4 ps of
+release 1.1's.
+
+Run 1 also moved 303 pins by up to 1.2 um, since the pin placer follows the
+placement, and sign-off's ``frozen`` check failed on them. From run 4 on the
+pins are read from release 1.1's routed DEF and fixed
+(``flow/scripts/frozen_pins.tcl``), at both levels.
+
+Top
+---
+
+The grade's top is synthesized at 909 ps from eco1's patched copy, with the
+grade's lane as a black box: 11,287 cells and 25,417.8 um2 (release 1.2's
+reference synthesis at 1.0 GHz: 10,934 cells, 25,235.3 um2), and the
+estimate meets the clock. The estimator's product, which the plan expected
+to miss by about 67 ps, met at every layout below.
+
+==========  ================================================  =========  =========
+run         change                                            setup      hold
+==========  ================================================  =========  =========
+1           lane run 1; constraints of the 1.0 GHz grade at   -28.4 ps   +14.7 ps
+            909 ps
+2           lane run 6, the scan inputs' setup untimed in      stopped    stopped
+            ``func``, pins from release 1.1, shift hold
+            buffers on ``dac_out``
+3           ``tdd_rx_en`` with the scan inputs' shift hold     -18.1 ps   +11.5 ps
+            margin, the trunk's aim from the ``core_clk``
+            window
+3, ECO      one functional hold buffer taken out on            +0.8 ps    +11.5 ps
+            ``tdd_rx_en``
+==========  ================================================  =========  =========
+
+Setup and hold are the flow's routed figures in ``func`` at the slow and
+fast corners.
+
+Run 1 missed setup only on ``scan_in`` into the lanes (G5), and shift hold
+on the pass-through outputs, by up to 31 ps at the slow corner: in shift the
+pass-through's second stage is clocked before the scan clock's mean
+arrival, from which the outputs' budget counts. The outputs now take delay
+buffers beside their pins in the top's shift hold step, as the raw resets
+and the pass-through inputs do (265 of the 296 buffers of that step in run
+3); each keeps over 75 ps of functional setup at 909 ps.
+
+Run 2 missed setup on ``tdd_rx_en`` into ``u_align.rx_capture`` by 27.8 ps.
+The register stands beside the root gate and is clocked 80 ps before the
+mean arrival, so the pin keeps 246 of its 329 ps, and the path held two
+functional hold buffers and four shift hold buffers (115 ps at the slow
+corner). Its clock trim then stopped the run: the lanes' ``core_clk`` pins
+had come 10 to 15 ps before their windows, and moving one of them took its
+``shadow_clk`` 1 ps out of its window at the fast corner.
+
+.. code-block:: text
+
+   u_lane2/shadow_clk  342.5 >  375.4  ...  179.3 >  195.0  ahead BUFx3_ASAP7_75t_R, out of its window
+   [ERROR FLW-0946] clock trim: a lane pin out of its window or a new miss
+
+Run 3 gave ``tdd_rx_en`` the scan inputs' margin of 10 ps (three shift hold
+buffers, -18.1 ps), and took the trunk's aim from the ``core_clk`` window,
+so that the lanes' branch is delayed to it with the other regions. The
+branch's delay comes in steps of about 30 ps, and the lane pins then lay up
+to 14 ps after their windows, where the trim cannot take them back (next
+section). The setup ECO stage (``flow/scripts/setup_eco.tcl``) then took out
+one functional hold buffer on the path, where hold in both modes left room:
+
+.. code-block:: text
+
+   u_align.rx_capture$_DFF_P_/D  setup -18.14 ps, hold room 14.84 ps after the margin, takes out hold12410 (30.8 ps at the slow corner)
+   u_align.rx_capture$_DFF_P_/D  shift hold 61.22 ps at the slow corner
+   u_align.rx_capture$_DFF_P_/D  shift hold 13.58 ps at the fast corner
+
+The trunk report of run 3 meets every target of the specification's trunk
+table: root to gate 130.6 ps with a spread of 0.6 ps, ``core_clk``
+insertion 535.3 ps and skew 49.7 ps over both levels, ``tx_clk`` 290.5 and
+5.8 ps, and every gate enable (setup at least 247.7 ps, hold at least
+458.9 ps). The SLVT share is 1.5% at the top, 21.4% in the lane and 17.9%
+over the whole design.
+
+Lane clock windows
+------------------
+
+The grade's windows are release 1.1's moved by the grade lane's mean
+latency behind each pin (``scripts/lane_windows.py``): at most 4 ps, since
+the grade's lane keeps the 1.0 GHz grade's tree. Two attempts at the top did
+not hold them:
+
+* Run 2: the trunk as in release 1.2, with the lanes' branch setting the aim.
+  The four ``core_clk`` pins came 8 to 14 ps before their windows at the
+  slow corner, and the clock trim could move a ``core_clk`` pin only with
+  its ``shadow_clk``, which then left its own window.
+* Run 3: the aim taken from the ``core_clk`` window. The trunk report counts
+  26 pins out of their windows over both modes and corners (6 ``core_clk``,
+  14 ``rx_clk``, 6 ``shadow_clk``), each late, by at most 13.1 ps
+  (``u_lane3/rx_clk``).
+
+A third attempt, a finer step of the lanes' branch than one delay buffer,
+was not made. The windows stay open in ``signoff/pending``; the trunk's own
+targets are met, and flat timing of both levels is the check of the lanes
+inside the top.
+
+Sign-off
+--------
+
+Both levels were signed off on one tree, each in a run of its own that
+wrote its figures into ``runs/signoff.csv``: the lane (run 6) at commit
+fdd9878, and the top (run 3 with the ECO) at commit d6e39f1 with the
+crossing entry that the commit after it adds to its configuration:
+
+.. code-block:: text
+
+   SIGNOFF PASS tsc_lane_1100: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN sagunto_tsc_1100 (not signed off): 29 passed; open: bench; not applicable: antenna, rebuilt, faults, record
+   OPEN  bench        24 of 25 items passed
+           fail clock/tx_clk: period_ns is 0.909; the runs applied 1.0 ns
+   slack min_period/func/SS 0.016039 ns (at least 0), u_lane0/core_clk
+
+=====================================  ===================  ===================
+figure                                 lane                 top
+=====================================  ===================  ===================
+setup, hold (worst mode and corner)    +48.3 ps, +14.4 ps   +8.7 ps, +13.2 ps
+lane view at ``core_clk``, slow        893.0 ps             slack +16.0 ps
+port registers from their mean         12.5 ps              9.7 ps
+arrival (at most 45.5 ps)
+static IR drop, VDD and VSS            0.139%, 0.113%       1.157%, 1.189%
+power                                  13.2 mW              108.1 mW
+mutants (all, control)                 93.3%, 95%           86.7%, 100%
+lines and branches covered             100%, 100%           99.9%, 99.7%
+=====================================  ===================  ===================
+
+The workload run of the bench applied 909 ps to ``core_clk`` and the adc
+clocks, but 1.0 ns to ``tx_clk``, since the locked bench drives that clock
+with fixed phases; the top's power counts the pass-through at 1.0 GHz.
+
+Before the grade's top ran, the first crossing check failed on the scan
+inputs, whose setup the grade leaves untimed, so sign-off took them as
+asynchronous into the lanes' scan inputs. They are listed as a crossing of
+their own in ``signoff/sagunto_tsc_1100.toml``, with the reason.
+
+Project checks
+--------------
+
+``make checks-1100`` ran on the same layouts and sign-off outputs:
+
+======================================  ==========================================
+check                                   result
+======================================  ==========================================
+scan shift, lane and top                4 and 20 chains pass; the broken copies
+                                        fail (chain 3 of 4, one of 20)
+trunk report                            every trunk target met; 26 lane clock pin
+                                        windows missed (section Lane clock
+                                        windows)
+flat timing, ``func``, slow             setup -22.0 ps on ``tdd_rx_en``, hold
+                                        +24.7 ps
+flat timing, ``func``, fast             setup +142.6 ps, hold +1.3 ps (inside
+                                        ``u_lane2``, shadow to active)
+flat timing, ``shift``, slow and fast   pass; hold +24.7 and +1.3 ps
+clock report                            ``core_clk`` 581.3 ps insertion and
+                                        54.9 ps skew over both levels, 23.8 to
+                                        42.8 ps in a lane; ``tx_clk`` 325.9 ps;
+                                        the flat and trunk figures agree within
+                                        4.5 ps
+swap strobe into each lane              least setup 125.4 ps (slow), least hold
+                                        123.8 ps (fast)
+four-state reset check                  pass, the broken copy fails
+floorplan check                         top 52.3%, pass; lane 57.6%, over its
+                                        band by 0.1 point
+SLVT check                              lane 21.4%, top 1.5%, whole design 17.9%
+``make views-1100``                     every group within 20 ps at both levels;
+                                        the fast view as the slow one fails
+======================================  ==========================================
+
+The exchange into the lanes, which the plan expected at about -25 ps, has
+no path among the misses: the lanes' port budgets of 605 ps and the top's
+layout at 909 ps close it. The swap strobe gained 40 ps over release 1.2
+into ``u_lane0``, since the lane now keeps 494 ps behind its pin.
+
+In flat timing the ports' reference is the mean arrival over every
+``core_clk`` register, the lanes' included, which lies about 24 ps after
+the top's own; the top's sign-off keeps ``tdd_rx_en`` at +8.7 ps or more,
+and flat timing finds it 22.0 ps short. The lane's utilization rose from
+57.48% to 57.59% in the floorplan stage's setup repair at 909 ps (8.6 um2).
+Both stay open in ``signoff/pending``.
+
+Not run
+-------
+
+``make signoff`` was not run in one call from a clean checkout since the
+grade was added, so the release runs of the grade (``--release``) were not
+made and release 1.3 is not made. The layouts above were built on one tree
+by the make targets of the commits named. The top's setup ECO and its
+finish ran from a one-off make call on run 3's database, with the scripts
+and settings that ``make route-top-1100`` runs in that order. The grade's
+top has no early sign-off in ``make ci``.
