@@ -390,9 +390,15 @@ What differs inside the macro:
   pass-through outputs carry shift hold buffers, and its clock trunk's aim is
   taken from the lane clock pin windows.
 * The lane clock pin windows are release 1.1's moved by the grade lane's
-  latencies (at most 4 ps). On the grade's top 26 pins lie up to 13.1 ps
-  after their windows; the trunk's own targets are met (run record 1.1 GHz
-  grade closure).
+  latencies (at most 4 ps). On the grade's top 26 of the 80 pin windows
+  (each pin in each mode at each corner) are missed, each late, by up to
+  13.1 ps; the trunk's own targets are met (run record 1.1 GHz grade
+  closure).
+
+The grade is not signed off (README, section 1.1 GHz grade). Flat timing of
+both levels misses ``tdd_rx_en``'s budget by 22.0 ps at the slow corner, so
+until that is closed the chip must give ``tdd_rx_en`` 22 ps more than its
+550 ps input delay allows, that is valid by 528 ps after the edge.
 
 Sign-off reads 108.1 mW for the grade's top with each lane at 13.2 mW,
 against 97.5 and 11.6 mW in release 1.2, with the SRAMs at 4.4 and 2.75 mW

@@ -262,6 +262,14 @@ and flat timing finds it 22.0 ps short. The lane's utilization rose from
 57.48% to 57.59% in the floorplan stage's setup repair at 909 ps (8.6 um2).
 Both stay open in ``signoff/pending``.
 
+A lane run after these (run 8, in a separate tree with the grade's files of
+commit 6101ff6) set ``REMOVE_ABC_BUFFERS = 1``, so that the floorplan stage
+takes out synthesis's buffers instead of sizing at 909 ps. Its utilization
+at the floorplan is 57.47%, inside the band, and routed it keeps +56.8 ps
+setup and +14.7 ps hold, 26.3% slvt, and 901.0 ps at ``core_clk`` in its
+view (the threshold swap could not keep it 15 ps under the period). It was
+not adopted: the grade's top was not built and signed off with that lane.
+
 Not run
 -------
 
