@@ -280,3 +280,12 @@ by the make targets of the commits named. The top's setup ECO and its
 finish ran from a one-off make call on run 3's database, with the scripts
 and settings that ``make route-top-1100`` runs in that order. The grade's
 top has no early sign-off in ``make ci``.
+
+Release 1.2 was checked on the same tree rather than signed off again. Its
+lane and top, rebuilt by make from the constraints with the grade's
+variables, gave release 1.1's DEFs byte for byte. The whole sign-off of the
+rebuilt lane passed (``SIGNOFF PASS tsc_lane: 28 passed``, record 18 of 18,
+setup +48.9 ps), and on the rebuilt top and eco1's top sign-off's ``sdc``,
+``slack``, ``clocks``, ``constrained``, ``exceptions``, ``crossings``,
+``frozen`` and ``record`` checks passed (setup +24.0 and +23.9 ps, hold
++9.5 ps, as in release 1.2).
