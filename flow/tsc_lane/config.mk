@@ -90,7 +90,4 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/frozen_pins.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/frozen_pins.tcl
 export SHIFT_HOLD_KEEP = input*
 export VT_SWAP_VIEW_MARGIN = 15
-# the floorplan stage takes out synthesis's buffers instead of sizing cells
-# up at 909 ps, which put the lane over its utilization band
-export REMOVE_ABC_BUFFERS = 1
 endif
