@@ -127,6 +127,10 @@ export INPUT_HOLD_SCAN_PORTS = scan_in* tdd_rx_en
 # delay comes in steps of about 30 ps, so its pins then lie up to 13 ps
 # after their windows, which the trim cannot take back.
 export LANE_WINDOW_AIM = 1
+# One delay buffer took the lanes' branch about 17 ps past the aim, so a
+# remainder of about half a step takes a faster buffer.
+export TRUNK_HALF_STEP_REGIONS = lane_core
+export TRUNK_HALF_STEP_MASTER = BUFx12f_ASAP7_75t_R
 # The setup ECO after the clock trim takes out functional hold buffers where
 # an endpoint misses setup and hold leaves room in both modes. A buffer
 # not on the fast hold path counts at 15 ps.

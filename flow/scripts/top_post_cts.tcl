@@ -256,11 +256,27 @@ for {set round 0} {$round < 6} {incr round} {
     }
     set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 28.0}]
     set count [expr {int(floor(($aim - $mean) / $step + 0.5))}]
-    dict set previous $name [dict create mean $mean count [expr {max($count, 0)}]]
+    # A region named in TRUNK_HALF_STEP_REGIONS takes a faster buffer, about
+    # half a step, for a remainder between a quarter and three quarters of a
+    # step, since its pins must land inside windows narrower than one step.
+    set masters [lrepeat [expr {max($count, 0)}] $delay_master]
+    set weight [expr {max($count, 0)}]
+    if {[info exists ::env(TRUNK_HALF_STEP_REGIONS)] && $name in $::env(TRUNK_HALF_STEP_REGIONS) && $round == 0} {
+      set ratio [expr {($aim - $mean) / $step}]
+      set whole [expr {int(floor($ratio))}]
+      set remainder [expr {$ratio - $whole}]
+      if {$whole >= 0 && $remainder >= 0.25 && $remainder < 0.75} {
+        set masters [lrepeat $whole $delay_master]
+        lappend masters [[ord::get_db] findMaster $::env(TRUNK_HALF_STEP_MASTER)]
+        set count [expr {$whole + 1}]
+        set weight [expr {$whole + 0.5}]
+      }
+    }
+    dict set previous $name [dict create mean $mean count $weight]
     set inst [$block findInst $inst_name]
     for {set index 0} {$index < $count} {incr index} {
       set net [[$inst findITerm $pin_name] getNet]
-      set buffer [odb::dbInst_create $block $delay_master clock_delay_$delays]
+      set buffer [odb::dbInst_create $block [lindex $masters $index] clock_delay_$delays]
       $buffer setLocation {*}[$inst getLocation]
       $buffer setPlacementStatus PLACED
       set output [odb::dbNet_create $block clock_delay_${delays}_out]
