@@ -262,13 +262,41 @@ and flat timing finds it 22.0 ps short. The lane's utilization rose from
 57.48% to 57.59% in the floorplan stage's setup repair at 909 ps (8.6 um2).
 Both stay open in ``signoff/pending``.
 
-A lane run after these (run 8, in a separate tree with the grade's files of
-commit 6101ff6) set ``REMOVE_ABC_BUFFERS = 1``, so that the floorplan stage
-takes out synthesis's buffers instead of sizing at 909 ps. Its utilization
-at the floorplan is 57.47%, inside the band, and routed it keeps +56.8 ps
-setup and +14.7 ps hold, 26.3% slvt, and 901.0 ps at ``core_clk`` in its
-view (the threshold swap could not keep it 15 ps under the period). It was
-not adopted: the grade's top was not built and signed off with that lane.
+Lane without the floorplan stage's sizing
+----------------------------------------
+
+Lane run 8 set ``REMOVE_ABC_BUFFERS = 1``, so that the floorplan stage takes
+out synthesis's buffers instead of sizing cells up at 909 ps. Its
+utilization at the floorplan is 57.47%, inside the band, and routed it keeps
++56.8 ps setup and +14.7 ps hold, 26.3% slvt, and 901.0 ps at ``core_clk``
+in its view (the threshold swap could not keep it 15 ps under the period).
+Its whole sign-off passed every check but ``record``, whose power figure
+(13.488 mW) lay 2.1% above run 6's (13.204 mW); sign-off's setup was
++65.8 ps.
+
+Top run 4 was built on that lane with the scripts and settings of run 3. The
+new view moved the grade's lane clock windows by about 22 ps, and synthesis
+gave 11,184 cells and 25,680.4 um2. The top missed setup in ``func`` at the
+slow corner, where the setup ECO has nothing to take out, on a scan hop from
+a ``core_clk`` lock-up latch into a ``tx_clk`` register of the
+pass-through:
+
+.. code-block:: text
+
+   scan_lockup_18_0/Q (DLLx1_ASAP7_75t_R)                  1092.35
+   load_slew9206/Y (BUFx6f_ASAP7_75t_SL)                    1116.33
+   u_passthrough.second_stage[36]$_DFF_P_/SI                1124.42  required 1119.91  slack -4.51
+
+The lane's ``core_clk`` pins came 4 to 8 ps before their windows and its
+``rx_clk`` pins 4 ps after them, since the two now lie 28 ps apart at the
+top against windows 20 ps wide; the trunk report missed 33 pin windows over
+both modes and corners (26 in run 3). The change was taken back at commit
+264212b, and the grade keeps lane run 6 and top run 3.
+
+The lane's utilization has now had three attempts: synthesis at 909 ps
+(3.7% more cell area, out of the band), the release netlist with the
+floorplan stage's sizing (57.59%, 0.09 point over the band) and run 8
+(57.47%, whose top missed setup). The row stays in ``signoff/pending``.
 
 Not run
 -------

@@ -36,4 +36,5 @@ g1100-6,tsc_lane_1100,gds,42.71,0,14.55,0,0,,port buffers kept in the shift hold
 g1100-2,sagunto_tsc_1100,gds,-42.67,-42.67,10.04,0,0,,grade top with lane g1100-6: tdd_rx_en misses setup by 27.8 ps behind six hold buffers; the clock trim stopped the run (a shadow_clk pin 1 ps out of its window)
 g1100-3,sagunto_tsc_1100,gds,-18.14,-18.14,11.54,0,0,,tdd_rx_en takes the scan inputs' shift hold margin; the trunk's aim from the core_clk window: every trunk target met, 26 lane pin windows missed by up to 13.1 ps
 g1100-3-eco,sagunto_tsc_1100,gds,0.84,0,11.54,0,0,,setup ECO takes one functional hold buffer off tdd_rx_en (commit d6e39f1); sign-off OPEN on the bench's tx_clk only: setup +8.7 ps; hold +13.2 ps; IR 1.19%
-g1100-8,tsc_lane_1100,gds,56.78,0,14.70,0,0,,REMOVE_ABC_BUFFERS = 1 in a separate tree: 57.47% at the floorplan; view 901.0 ps; 26.3% slvt; not adopted
+g1100-8,tsc_lane_1100,gds,56.78,0,14.70,0,0,,REMOVE_ABC_BUFFERS = 1: 57.47% at the floorplan; view 901.0 ps; 26.3% slvt; sign-off passes every check but record (power 13.49 mW against 13.20); adopted at commit 7e09cc0 and taken back at 264212b
+g1100-4,sagunto_tsc_1100,gds,-4.51,-4.51,14.56,0,0,,grade top with lane g1100-8: a scan hop (core_clk lock-up latch into a tx_clk pass-through SI) misses setup in func; 33 lane pin windows missed; not adopted
