@@ -110,6 +110,11 @@ run         change                                            setup      hold
             window
 3, ECO      one functional hold buffer taken out on            +0.8 ps    +11.5 ps
             ``tdd_rx_en``
+4           lane run 8 (section Lane without the floorplan     -4.5 ps    +14.6 ps
+            stage's sizing)
+5           run 3 with a half step of the lanes' branch        -14.6 ps   +13.9 ps
+5, ECO      one functional hold buffer taken out on            +10.0 ps   +13.9 ps
+            ``tdd_rx_en``
 ==========  ================================================  =========  =========
 
 Setup and hold are the flow's routed figures in ``func`` at the slow and
@@ -150,34 +155,58 @@ one functional hold buffer on the path, where hold in both modes left room:
    u_align.rx_capture$_DFF_P_/D  shift hold 61.22 ps at the slow corner
    u_align.rx_capture$_DFF_P_/D  shift hold 13.58 ps at the fast corner
 
-The trunk report of run 3 meets every target of the specification's trunk
-table: root to gate 130.6 ps with a spread of 0.6 ps, ``core_clk``
-insertion 535.3 ps and skew 49.7 ps over both levels, ``tx_clk`` 290.5 and
-5.8 ps, and every gate enable (setup at least 247.7 ps, hold at least
-458.9 ps). The SLVT share is 1.5% at the top, 21.4% in the lane and 17.9%
-over the whole design.
+Run 5 repeats run 3 with a finer step for the lanes' clock branch (next
+section). Its setup ECO took out one functional hold buffer on the same
+path, from -14.6 ps to +10.0 ps in the flow:
+
+.. code-block:: text
+
+   u_align.rx_capture$_DFF_P_/D  setup -14.62 ps, hold room 13.50 ps after the margin, takes out hold12414 (29.5 ps at the slow corner)
+
+The trunk report of run 5 meets every target of the specification's trunk
+table: root to gate 131.0 ps with a spread of 0.6 ps, ``core_clk``
+insertion 533.4 ps and skew 50.8 ps over both levels, ``tx_clk`` 287.5 and
+5.8 ps, and every gate enable (setup at least 250.4 ps, hold at least
+466.4 ps). Run 3 had 535.3 ps, 49.7 ps and 290.5 ps.
 
 Lane clock windows
 ------------------
 
 The grade's windows are release 1.1's moved by the grade lane's mean
 latency behind each pin (``scripts/lane_windows.py``): at most 4 ps, since
-the grade's lane keeps the 1.0 GHz grade's tree. Two attempts at the top did
-not hold them:
+the grade's lane keeps the 1.0 GHz grade's tree. Three attempts at the top
+did not hold them all:
 
 * Run 2: the trunk as in release 1.2, with the lanes' branch setting the aim.
   The four ``core_clk`` pins came 8 to 14 ps before their windows at the
   slow corner, and the clock trim could move a ``core_clk`` pin only with
   its ``shadow_clk``, which then left its own window.
-* Run 3: the aim taken from the ``core_clk`` window. The trunk report counts
-  26 pins out of their windows over both modes and corners (6 ``core_clk``,
-  14 ``rx_clk``, 6 ``shadow_clk``), each late, by at most 13.1 ps
-  (``u_lane3/rx_clk``).
+* Run 3: the aim taken from the ``core_clk`` window. One delay buffer took
+  the lanes' branch from 486 to 520 ps against an aim of 503 ps, and the
+  trunk report counts 26 pins out of their windows over both modes and
+  corners (6 ``core_clk``, 14 ``rx_clk``, 6 ``shadow_clk``), each late, by
+  at most 13.1 ps (``u_lane3/rx_clk``).
+* Run 5: a remainder between a quarter and three quarters of a step takes a
+  ``BUFx12f`` instead (``TRUNK_HALF_STEP_REGIONS``), which took the branch
+  to 501 ps. 12 pins stay out of their windows, by at most 9.2 ps:
 
-A third attempt, a finer step of the lanes' branch than one delay buffer,
-was not made. The windows stay open in ``signoff/pending``; the trunk's own
-targets are met, and flat timing of both levels is the check of the lanes
-inside the top.
+  .. code-block:: text
+
+     u_lane0/rx_clk         331.6   390.8   361.2 ps  window  340  360  MISSED   (func, slow)
+     u_lane0/core_clk       318.2   377.2   347.7 ps  window  351  371  MISSED   (shift, slow)
+     u_lane1/shadow_clk     355.2   415.3   385.2 ps  window  316  376  MISSED   (func, slow)
+
+  Each lane's ``rx_clk`` pin arrives about 20 ps after its ``core_clk``
+  pin (``u_lane0``: 340.7 and 361.2 ps in ``func`` at the slow corner),
+  both windows are 20 ps wide, and the ``shift`` window lies 12 ps after the
+  ``func`` one, so no one arrival of the branch meets all of them. The clock
+  trim moved the ``core_clk`` and ``shadow_clk`` pins of lanes 2 and 3 later
+  and left the ``rx_clk`` pins. ``u_lane1``'s ``shadow_clk`` registers are
+  clocked 28 to 41 ps after the other lanes' (trunk report, slow corner).
+
+The windows stay open in ``signoff/pending``. The trunk's own targets are
+met, and flat timing of both levels is the check of the lanes inside the
+top.
 
 Sign-off
 --------
