@@ -262,7 +262,7 @@ view-code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 VIEWS_FUNC_SDC_DIR ?= constraints
 view-sdc = $(if $(filter shift,$(2)),constraints/$(1).shift.sdc,$(VIEWS_FUNC_SDC_DIR)/$(1).sdc)
 LANE_VIEW_LIBS = $(call corner-libs,$(call view-code,$(1)))
-TOP_VIEW_LIBS = $(call corner-libs,$(call view-code,$(1))) $(SRAM_LIBS) $(LANE_ABSTRACT)/tsc_lane_$(1).lib
+TOP_VIEW_LIBS = $(call corner-libs,$(call view-code,$(1))) $(SRAM_LIBS) $(VIEWS_LANE_ABSTRACT)/tsc_lane_$(1).lib
 
 # Both levels' views are written from sign-off's parasitics of the same
 # layout, so make signoff comes first. The lane's timing views are written
@@ -277,6 +277,12 @@ VIEWS_TOP_RESULTS ?= $(TOP_RESULTS)
 VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/sagunto_tsc
 VIEWS_LANE ?= tsc_lane
 VIEWS_LANE_SIGNOFF ?= $(CURDIR)/build/signoff/tsc_lane
+# Another lane is named by its results (VIEWS_LANE_RESULTS) and abstract
+# (VIEWS_LANE_ABSTRACT), never by LANE_RESULTS or LANE_ABSTRACT on the command
+# line: those would reach the rules of release 1.1's levels too, and make would
+# rebuild them, and the layouts that depend on them, with the other lane.
+VIEWS_LANE_RESULTS ?= $(LANE_RESULTS)
+VIEWS_LANE_ABSTRACT ?= $(LANE_ABSTRACT)
 # $(1) sign-off folder, $(2) corner
 signoff-spef = $(1)/parasitics/$(call view-code,$(2)).spef
 LANE_VIEW_SDC ?= constraints/tsc_lane.views.sdc
@@ -303,14 +309,14 @@ views: views-lane views-top
 	$(MAKE) views-1100 || status=1; \
 	exit $$status
 
-views-lane: $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scripts/write_constraints.tcl $(LANE_VIEW_SDC)
+views-lane: $(VIEWS_LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scripts/write_constraints.tcl $(LANE_VIEW_SDC)
 	rm -rf $(VIEWS)/$(VIEWS_LANE) && mkdir -p $(VIEWS)/$(VIEWS_LANE)/check
-	cp $(LANE_RESULTS)/6_final.gds $(VIEWS)/$(VIEWS_LANE)/tsc_lane.gds
-	cp $(LANE_RESULTS)/6_final.v $(VIEWS)/$(VIEWS_LANE)/tsc_lane.v
-	$(foreach corner,$(VIEW_CORNERS),$(call WRITE_VIEW,$(VIEWS_LANE),tsc_lane,$(LANE_RESULTS),$(corner),func,$(call LANE_VIEW_LIBS,$(corner)),$(LANE_VIEW_SDC),$(call LANE_VIEW_SPEF,$(corner)),$(LANE_ABSTRACT)/tsc_lane.lef);)
-	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_CONSTRAINTS,$(VIEWS_LANE),tsc_lane,$(LANE_RESULTS),$(corner),$(mode),$(call LANE_VIEW_LIBS,$(corner)));))
+	cp $(VIEWS_LANE_RESULTS)/6_final.gds $(VIEWS)/$(VIEWS_LANE)/tsc_lane.gds
+	cp $(VIEWS_LANE_RESULTS)/6_final.v $(VIEWS)/$(VIEWS_LANE)/tsc_lane.v
+	$(foreach corner,$(VIEW_CORNERS),$(call WRITE_VIEW,$(VIEWS_LANE),tsc_lane,$(VIEWS_LANE_RESULTS),$(corner),func,$(call LANE_VIEW_LIBS,$(corner)),$(LANE_VIEW_SDC),$(call LANE_VIEW_SPEF,$(corner)),$(VIEWS_LANE_ABSTRACT)/tsc_lane.lef);)
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call WRITE_CONSTRAINTS,$(VIEWS_LANE),tsc_lane,$(VIEWS_LANE_RESULTS),$(corner),$(mode),$(call LANE_VIEW_LIBS,$(corner)));))
 
-views-top: $(VIEWS_TOP_RESULTS)/6_final.gds $(LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scripts/write_constraints.tcl
+views-top: $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS_LANE_ABSTRACT)/tsc_lane.lef flow/scripts/write_views.tcl flow/scripts/write_constraints.tcl
 	$(views-top-folder)
 	rm -rf $(VIEWS)/$(VIEWS_TOP) && mkdir -p $(VIEWS)/$(VIEWS_TOP)/check
 	cp $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS)/$(VIEWS_TOP)/sagunto_tsc.gds
@@ -382,7 +388,7 @@ views-check-top:
 	$(call CHECK_VIEWS,$(VIEWS_TOP),sagunto_tsc,$(VIEWS_TOP_RESULTS),$(VIEWS_SIGNOFF),$(VIEW_MODES),TOP_VIEW_LIBS,$(VIEWS_TOP_BROKEN))
 
 views-check-lane:
-	$(call CHECK_VIEWS,$(VIEWS_LANE),tsc_lane,$(LANE_RESULTS),$(VIEWS_LANE_SIGNOFF),func,LANE_VIEW_LIBS,$(VIEWS_LANE_BROKEN))
+	$(call CHECK_VIEWS,$(VIEWS_LANE),tsc_lane,$(VIEWS_LANE_RESULTS),$(VIEWS_LANE_SIGNOFF),func,LANE_VIEW_LIBS,$(VIEWS_LANE_BROKEN))
 
 # trunk plan: the gates, the trunk's branches with their buffers, and the
 # latency at each gate and branch end, read from the routed top at the slow

@@ -236,7 +236,7 @@ slvt-check-1100: $(G1100_TOP_RESULTS)/6_final.gds
 
 views-1100: $(G1100)/tsc_lane.sdc $(G1100)/tsc_lane.views.sdc $(G1100)/sagunto_tsc.sdc
 	$(MAKE) views-lane views-check-lane views-top views-check-top VIEWS_FUNC_SDC_DIR=$(G1100) \
-	  VIEWS_LANE=tsc_lane_1100 LANE_RESULTS=$(G1100_LANE_RESULTS) LANE_ABSTRACT=$(G1100_LANE_ABSTRACT) \
+	  VIEWS_LANE=tsc_lane_1100 VIEWS_LANE_RESULTS=$(G1100_LANE_RESULTS) VIEWS_LANE_ABSTRACT=$(G1100_LANE_ABSTRACT) \
 	  LANE_VIEW_SDC=$(G1100)/tsc_lane.views.sdc VIEWS_LANE_SIGNOFF=$(G1100_SIGNOFF)/tsc_lane_1100 \
 	  VIEWS_TOP=sagunto_tsc_1100 VIEWS_TOP_RESULTS=$(G1100_TOP_RESULTS) VIEWS_SIGNOFF=$(G1100_SIGNOFF)/sagunto_tsc_1100
 
