@@ -216,13 +216,16 @@ reset-check-1100: $(ECO1)/design.json
 	$(MAKE) reset-check RTL="$(ECO1_RTL)" RESET_BUILD=$(G1100)/reset4 RESET_TB=$(ECO1_SRC)/tests/reset/reset_tb.sv \
 	  RESET_AXI_REGS=$(ECO1_SRC)/rtl/axi_regs.sv
 
+# both levels are checked even when the lane's check fails
 check-floorplan-1100: $(G1100_LANE_RESULTS)/3_place.odb $(G1100_TOP_RESULTS)/3_place.odb
+	status=0; \
 	$(PYTHON) scripts/check_floorplan.py --level tsc_lane --config flow/tsc_lane/config.mk \
 	  --floorplan $(G1100_LANE_RESULTS)/2_floorplan.def --placed $(G1100_LANE_RESULTS)/3_place.def \
-	  --lef $(CELL_LEFS) --chains 4 --self-test
+	  --lef $(CELL_LEFS) --chains 4 --self-test || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --level sagunto_tsc --config flow/sagunto_tsc/config.mk \
 	  --floorplan $(G1100_TOP_RESULTS)/2_floorplan.def --placed $(G1100_TOP_RESULTS)/3_place.def \
-	  --lef $(CELL_LEFS) $(SRAM_LEFS) $(G1100_LANE_ABSTRACT)/tsc_lane.lef --chains 4 --self-test
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) $(G1100_LANE_ABSTRACT)/tsc_lane.lef --chains 4 --self-test || status=1; \
+	exit $$status
 
 # slvt share of each level and of the whole design, with its four lanes
 slvt-check-1100: $(G1100_TOP_RESULTS)/6_final.gds
