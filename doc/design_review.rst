@@ -441,6 +441,16 @@ the grade's limits and the run records of release 1.2, by reading only. The
 gate enables' setup, the AXI budget of 788 ps, the top's raw resets, the
 static drop and the bench's period option were worked through and hold.
 
+Each row's test or run below ran in ``make signoff`` of commit 55af250, the
+run of release 1.3 (Sagunto-TSC release 1.3), and in the grade's release
+runs. Rows G1 and G3 to G7 hold there. Row G2 is held in cell area, but its
+check still fails: the lane's utilization at the floorplan is 57.6%, 0.1
+point over its band, after the floorplan stage's setup repair at 909 ps.
+Row G8's windows are derived again, and 12 of the 80 pin windows (each pin
+in each mode at each corner) are missed on the grade's top. Row G4's flat
+timing has no path of the exchange or the swap strobe among its misses, but
+misses ``tdd_rx_en`` by 8.7 ps. The three stay in ``signoff/pending``.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 31 18

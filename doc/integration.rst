@@ -382,7 +382,7 @@ netlist and trees are its own.
 What differs inside the macro:
 
 * The lane keeps release 1.1's netlist with its flops on lvt cells of the
-  same footprints and more slvt cells (21.4% of the lane's cells, 17.9% of
+  same footprints and more slvt cells (21.4% of the lane's cells, 17.8% of
   the whole design), and its port budgets to the top and the peer lanes are
   605 ps each way (635 ps in release 1.2), from the measured 331 ps of
   exchange wire outside the lanes.
@@ -390,17 +390,18 @@ What differs inside the macro:
   pass-through outputs carry shift hold buffers, and its clock trunk's aim is
   taken from the lane clock pin windows.
 * The lane clock pin windows are release 1.1's moved by the grade lane's
-  latencies (at most 4 ps). On the grade's top 26 of the 80 pin windows
-  (each pin in each mode at each corner) are missed, each late, by up to
-  13.1 ps; the trunk's own targets are met (run record 1.1 GHz grade
-  closure).
+  latencies (at most 4 ps). On the grade's top 12 of the 80 pin windows
+  (each pin in each mode at each corner) are missed, 10 late and 2 early,
+  by up to 9.2 ps; the trunk's own targets are met (run record 1.1 GHz grade
+  closure, section Lane clock windows).
 
-The grade is not signed off (README, section 1.1 GHz grade). Flat timing of
-both levels misses ``tdd_rx_en``'s budget by 22.0 ps at the slow corner, so
-until that is closed the chip must give ``tdd_rx_en`` 22 ps more than its
-550 ps input delay allows, that is valid by 528 ps after the edge.
+The grade is not wholly signed off (README, section 1.1 GHz grade; release
+1.3's note). Flat timing of both levels misses ``tdd_rx_en``'s budget by
+8.7 ps at the slow corner, so until that is closed the chip must give
+``tdd_rx_en`` 8.7 ps more than its 550 ps input delay allows, that is valid
+by 541.3 ps after the edge.
 
-Sign-off reads 108.1 mW for the grade's top with each lane at 13.2 mW,
+Sign-off reads 108.2 mW for the grade's top with each lane at 13.2 mW,
 against 97.5 and 11.6 mW in release 1.2, with the SRAMs at 4.4 and 2.75 mW
 each. The static drop is 1.157% (VDD) and 1.189% (VSS) at the top, an
 estimate as in release 1.2, and 0.139% and 0.113% in the lane, inside the

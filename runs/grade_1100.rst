@@ -211,88 +211,114 @@ top.
 Sign-off
 --------
 
-Both levels were signed off on one tree, each in a run of its own that
-wrote its figures into ``runs/signoff.csv``: the lane (run 6) at commit
-fdd9878, and the top (run 3 with the ECO) at commit d6e39f1 with the
-crossing entry that the commit after it adds to its configuration:
+``make signoff`` of commit 55af250 rebuilt both levels from a clean clone
+and signed them off, the lane (run 6) and the top (run 5 with the ECO), with
+release 1.2's three levels in the same call (Sagunto-TSC release 1.3; log
+excerpts in the run record Release runs). Each run compared its figures with
+``runs/signoff.csv``, whose grade rows were written from lane run 6 and top
+run 3 (``record``, 18 of 18 in both):
 
 .. code-block:: text
 
-   SIGNOFF PASS tsc_lane_1100: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
-   SIGNOFF OPEN sagunto_tsc_1100 (not signed off): 29 passed; open: bench; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS tsc_lane_1100: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN sagunto_tsc_1100 (not signed off): 30 passed; open: bench; not applicable: antenna, rebuilt, faults
    OPEN  bench        24 of 25 items passed
            fail clock/tx_clk: period_ns is 0.909; the runs applied 1.0 ns
    slack min_period/func/SS 0.016039 ns (at least 0), u_lane0/core_clk
+   slack setup/func/SS 0.014298 ns (at least 0), scan_lockup_18_0/Q to u_passthrough.second_stage[21]$_DFF_P_/SI
 
 =====================================  ===================  ===================
 figure                                 lane                 top
 =====================================  ===================  ===================
-setup, hold (worst mode and corner)    +48.3 ps, +14.4 ps   +8.7 ps, +13.2 ps
+setup, hold (worst mode and corner)    +48.3 ps, +14.4 ps   +14.3 ps, +12.9 ps
 lane view at ``core_clk``, slow        893.0 ps             slack +16.0 ps
-port registers from their mean         12.5 ps              9.7 ps
-arrival (at most 45.5 ps)
+port registers from their mean         12.5 ps              6.7 ps (``cfg_clk``
+arrival (at most 45.5 ps)                                   9.9 ps of 90.9)
 static IR drop, VDD and VSS            0.139%, 0.113%       1.157%, 1.189%
-power                                  13.2 mW              108.1 mW
-mutants (all, control)                 93.3%, 95%           86.7%, 100%
+power                                  13.2 mW              108.2 mW
+mutants (all, control)                 93.3%, 95%           86.7%, 95%
 lines and branches covered             100%, 100%           99.9%, 99.7%
 =====================================  ===================  ===================
 
 The workload run of the bench applied 909 ps to ``core_clk`` and the adc
 clocks, but 1.0 ns to ``tx_clk``, since the locked bench drives that clock
-with fixed phases; the top's power counts the pass-through at 1.0 GHz.
+with fixed phases; the top's power counts the pass-through at 1.0 GHz. The
+release runs of both levels (``--release``) ran on the same layouts: the
+lane's passed (``SIGNOFF PASS tsc_lane_1100: 29 passed``), and the top's
+failed on the same bench item, since a release run takes no row of
+``signoff/pending``.
 
-Before the grade's top ran, the first crossing check failed on the scan
-inputs, whose setup the grade leaves untimed, so sign-off took them as
-asynchronous into the lanes' scan inputs. They are listed as a crossing of
-their own in ``signoff/sagunto_tsc_1100.toml``, with the reason.
+The crossing check takes the scan inputs, whose setup the grade leaves
+untimed in ``func``, as a crossing of their own into the lanes' scan
+inputs; ``signoff/sagunto_tsc_1100.toml`` lists it with the reason.
 
 Project checks
 --------------
 
-``make checks-1100`` ran on the same layouts and sign-off outputs:
+The same call ran the grade's project checks (``make checks-1100``) on the
+same layouts and sign-off outputs:
 
 ======================================  ==========================================
 check                                   result
 ======================================  ==========================================
 scan shift, lane and top                4 and 20 chains pass; the broken copies
-                                        fail (chain 3 of 4, one of 20)
-trunk report                            every trunk target met; 26 lane clock pin
+                                        fail (one chain of 4, one of 20)
+trunk report                            every trunk target met; 12 lane clock pin
                                         windows missed (section Lane clock
-                                        windows)
-flat timing, ``func``, slow             setup -22.0 ps on ``tdd_rx_en``, hold
-                                        +24.7 ps
-flat timing, ``func``, fast             setup +142.6 ps, hold +1.3 ps (inside
-                                        ``u_lane2``, shadow to active)
-flat timing, ``shift``, slow and fast   pass; hold +24.7 and +1.3 ps
-clock report                            ``core_clk`` 581.3 ps insertion and
-                                        54.9 ps skew over both levels, 23.8 to
-                                        42.8 ps in a lane; ``tx_clk`` 325.9 ps;
-                                        the flat and trunk figures agree within
-                                        4.5 ps
-swap strobe into each lane              least setup 125.4 ps (slow), least hold
-                                        123.8 ps (fast)
-four-state reset check                  pass, the broken copy fails
-floorplan check                         top 52.3%, pass; lane 57.6%, over its
-                                        band by 0.1 point
-SLVT check                              lane 21.4%, top 1.5%, whole design 17.9%
+                                        windows): fail
+flat timing, ``func``, slow             setup -8.7 ps on ``tdd_rx_en``, hold
+                                        +9.8 ps: fail
+flat timing, ``func``, fast             setup +148.6 ps, hold +3.9 ps
+flat timing, ``shift``, slow and fast   pass; hold +9.8 and +0.0 ps
+clock report                            ``core_clk`` 581.8 ps insertion and
+                                        56.0 ps skew over both levels, 32.5 to
+                                        48.4 ps in a lane (16.8 to 21.2 ps at the
+                                        fast corner); ``tx_clk`` 319.4 ps; the
+                                        flat and trunk figures agree within
+                                        7.1 ps
+swap strobe into each lane              least setup 151.3 ps (slow, ``u_lane0``),
+                                        least hold 112.8 ps (fast, ``u_lane2``)
+four-state reset check                  pass in every order; the broken copy
+                                        fails
+floorplan check                         lane 57.6%, over its band by 0.1 point:
+                                        fail; the top's check did not run in
+                                        the call (below)
+SLVT check                              lane 21.4%, top 1.1%, whole design 17.8%
 ``make views-1100``                     every group within 20 ps at both levels;
                                         the fast view as the slow one fails
 ======================================  ==========================================
 
+The floorplan check's recipe stopped at the lane's failure, so the top's
+half did not run in the call. Its command, run alone afterwards on the same
+layout, passed (52.3%, every item, with its self-test), and the recipe now
+runs both levels and fails at the end if either fails. ``make views-1100``
+ran after the call in the same checkout.
+
 The exchange into the lanes, which the plan expected at about -25 ps, has
 no path among the misses: the lanes' port budgets of 605 ps and the top's
-layout at 909 ps close it. The swap strobe gained 40 ps over release 1.2
-into ``u_lane0``, since the lane now keeps 494 ps behind its pin.
+layout at 909 ps close it. The swap strobe gained 66 ps over release 1.2
+into ``u_lane0`` at the slow corner.
+
+The flat miss on ``tdd_rx_en`` is the one path of run 5 under zero:
+
+.. code-block:: text
+
+   u_lane2/u_stage1.shadow[1][36]$_SDFFE_PP0P_/CLK     555.8   (the port's reference clock)
+   tdd_rx_en (in)                                     1116.1   input delay 550.0
+   input_hold24069/Y (BUFx2_ASAP7_75t_R)              1319.8
+   u_align.rx_capture$_DFF_P_/CLK                     1359.2   required 1311.1   slack -8.7
 
 In flat timing the ports' reference is the mean arrival over every
-``core_clk`` register, the lanes' included, which lies about 24 ps after
-the top's own; the top's sign-off keeps ``tdd_rx_en`` at +8.7 ps or more,
-and flat timing finds it 22.0 ps short. The lane's utilization rose from
-57.48% to 57.59% in the floorplan stage's setup repair at 909 ps (8.6 um2).
-Both stay open in ``signoff/pending``.
+``core_clk`` register, the lanes' included, which lies later than the
+top's own; the top's sign-off keeps ``tdd_rx_en`` at +14.3 ps or more. Run
+5's half step took the lanes' clock branch from 520 to 501 ps, and with it
+the flat miss from -22.0 ps (run 3) to -8.7 ps. The
+flat hold margin in ``shift`` at the fast corner is 0.0 ps, from
+``adc_rst_n`` into lane 1's reset synchronizer of ``adc0``; it passes, but
+with no room.
 
 Lane without the floorplan stage's sizing
-----------------------------------------
+-----------------------------------------
 
 Lane run 8 set ``REMOVE_ABC_BUFFERS = 1``, so that the floorplan stage takes
 out synthesis's buffers instead of sizing cells up at 909 ps. Its
@@ -330,19 +356,16 @@ floorplan stage's sizing (57.59%, 0.09 point over the band) and run 8
 Not run
 -------
 
-``make signoff`` was not run in one call from a clean checkout since the
-grade was added, so the release runs of the grade (``--release``) were not
-made and release 1.3 is not made. The layouts above were built on one tree
-by the make targets of the commits named. The top's setup ECO and its
-finish ran from a one-off make call on run 3's database, with the scripts
-and settings that ``make route-top-1100`` runs in that order. The grade's
-top has no early sign-off in ``make ci``.
+The grade's top has no early sign-off in ``make ci``, since its synthesis
+needs the grade's routed lane. The lane's utilization (section Lane without
+the floorplan stage's sizing), the lane clock pin windows and the flat
+timing of ``tdd_rx_en`` had no further attempt after the three recorded
+here each, and stay in ``signoff/pending``.
 
-Release 1.2 was checked on the same tree rather than signed off again. Its
-lane and top, rebuilt by make from the constraints with the grade's
-variables, gave release 1.1's DEFs byte for byte. The whole sign-off of the
-rebuilt lane passed (``SIGNOFF PASS tsc_lane: 28 passed``, record 18 of 18,
-setup +48.9 ps), and on the rebuilt top and eco1's top sign-off's ``sdc``,
-``slack``, ``clocks``, ``constrained``, ``exceptions``, ``crossings``,
-``frozen`` and ``record`` checks passed (setup +24.0 and +23.9 ps, hold
-+9.5 ps, as in release 1.2).
+An earlier clean call of ``make signoff``, of commit 971af5f, was stopped in
+its project checks: ``make views-1100``, started beside it in the same
+checkout, gave the grade's lane to make as release 1.1's, and make rebuilt
+release 1.1's top and the grade's top with it (the grade's top then failed
+its clock trim stage). Its layouts and sign-off figures up to then were
+those of the call of 55af250; its release run of the grade's lane passed.
+Commit 55af250 gives the views their own variables for another lane.
