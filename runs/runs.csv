@@ -9,9 +9,9 @@ routing-4,sagunto_tsc,gds,-532.84,-68140.37,15.60,0,0,,10 taps; hold repaired un
 routing-5,sagunto_tsc,gds,-248.16,-1867.52,10.17,0,0,,regions raised to the latest region each round; insertion reached 590 ps
 routing-6,sagunto_tsc,gds,-156.05,-1528.17,10.05,0,0,40918,aim fixed at the first round's latest region; first whole sign-off
 routing-7,sagunto_tsc,gds,-128.08,-1013.24,12.04,0,0,40881,root registers raised to the aim; divider on its own branch; srams on own leaf buffers; cfg scan input delayed; second whole sign-off
-routing-8,sagunto_tsc,gds,-134.07,-925.94,14.98,0,0,40849,two 2 um straps a rail on M8 and M9 for the static drop; third whole sign-off, --record
-routing-9,sagunto_tsc,gds,-131.15,-1271.65,12.70,0,79,40861,M7 straps doubled to 1.088 um: static drop 1.15% but 79 markers of M7.W.2 (widest 0.64 um) in the sign-off deck; fourth whole sign-off, --record
-routing-10,sagunto_tsc,gds,-136.02,-1627.59,12.80,0,0,40904,M7 straps of 0.544 um every 5.4 um in place of 10.8; fifth whole sign-off, --record
+routing-8,sagunto_tsc,gds,-134.07,-925.94,14.98,0,0,40849,"two 2 um straps a rail on M8 and M9 for the static drop; third whole sign-off, --record"
+routing-9,sagunto_tsc,gds,-131.15,-1271.65,12.70,0,79,40861,"M7 straps doubled to 1.088 um: static drop 1.15% but 79 markers of M7.W.2 (widest 0.64 um) in the sign-off deck; fourth whole sign-off, --record"
+routing-10,sagunto_tsc,gds,-136.02,-1627.59,12.80,0,0,40904,"M7 straps of 0.544 um every 5.4 um in place of 10.8; fifth whole sign-off, --record"
 top-1,sagunto_tsc,gds,30.64,0,13.97,0,0,40850,raw resets' input delay from the clock pin; lanes' scan ports on the south edge under each lane; 6 delay buffers on the resets' shift hold paths
 top-2,sagunto_tsc,gds,30.64,0,13.97,0,0,40856,as top-1 with dac_in among the delayed inputs: 89 delay buffers
 top-3,sagunto_tsc,gds,30.64,0,13.97,0,0,40868,as top-2 with a shift hold margin of 25 ps on the delayed inputs: 254 delay buffers
@@ -34,7 +34,9 @@ g1100-3,tsc_lane_1100,gds,-35.68,-35.68,14.71,0,0,,scan_in setup untimed in func
 g1100-4,tsc_lane_1100,gds,-33.00,-166.27,14.55,0,0,,pins from release 1.1's DEF; rvt clock tree; coef_data and s1_peer miss setup; view 909.0 ps
 g1100-6,tsc_lane_1100,gds,42.71,0,14.55,0,0,,port buffers kept in the shift hold step; view 893.0 ps; 21.4% slvt (commit fdd9878)
 g1100-2,sagunto_tsc_1100,gds,-42.67,-42.67,10.04,0,0,,grade top with lane g1100-6: tdd_rx_en misses setup by 27.8 ps behind six hold buffers; the clock trim stopped the run (a shadow_clk pin 1 ps out of its window)
-g1100-3,sagunto_tsc_1100,gds,-18.14,-18.14,11.54,0,0,,tdd_rx_en takes the scan inputs' shift hold margin; the trunk's aim from the core_clk window: every trunk target met, 26 lane pin windows missed by up to 13.1 ps
+g1100-3,sagunto_tsc_1100,gds,-18.14,-18.14,11.54,0,0,,"tdd_rx_en takes the scan inputs' shift hold margin; the trunk's aim from the core_clk window: every trunk target met, 26 lane pin windows missed by up to 13.1 ps"
 g1100-3-eco,sagunto_tsc_1100,gds,0.84,0,11.54,0,0,,setup ECO takes one functional hold buffer off tdd_rx_en (commit d6e39f1); sign-off OPEN on the bench's tx_clk only: setup +8.7 ps; hold +13.2 ps; IR 1.19%
 g1100-8,tsc_lane_1100,gds,56.78,0,14.70,0,0,,REMOVE_ABC_BUFFERS = 1: 57.47% at the floorplan; view 901.0 ps; 26.3% slvt; sign-off passes every check but record (power 13.49 mW against 13.20); adopted at commit 7e09cc0 and taken back at 264212b
 g1100-4,sagunto_tsc_1100,gds,-4.51,-4.51,14.56,0,0,,grade top with lane g1100-8: a scan hop (core_clk lock-up latch into a tx_clk pass-through SI) misses setup in func; 33 lane pin windows missed; not adopted
+g1100-5,sagunto_tsc_1100,gds,-14.62,-14.62,13.90,0,0,,run 3 with a half step of the lanes' branch (TRUNK_HALF_STEP_REGIONS; commit 82ffc72): branch 501 ps against an aim of 503; 12 lane pin windows missed by up to 9.2 ps
+g1100-5-eco,sagunto_tsc_1100,gds,9.96,0,13.90,0,0,,setup ECO takes hold12414 off tdd_rx_en; release 1.3 (make signoff of commit 55af250): sign-off OPEN on the bench's tx_clk only; setup +14.3 ps; hold +12.9 ps; flat tdd_rx_en -8.7 ps
