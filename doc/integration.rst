@@ -150,9 +150,10 @@ must be settled 350 ps after it.
 
 After ``adc_rst_n`` rises, the converter raises ``adcN_valid`` in all eight
 channels on the same frame and holds it high until the next adc reset. The
-rise must come at least 8 cycles of ``adcN_clk`` after the release (the
-Sagunto-TSC interface, section Converter contract). A channel whose valid is
-high in its first cycle out of reset never starts and sets its
+first edge of each ``adcN_clk`` at which its valid is high must come at least
+8 ns after ``adc_rst_n`` rises at the pin, counted in time and not in edges
+(the Sagunto-TSC interface, section Converter contract). A channel whose
+valid is high in its first cycle out of reset never starts and sets its
 ``valid_early`` status bit, and the read side then waits for the next adc
 reset.
 
@@ -165,22 +166,28 @@ order: the four-state reset check passes with the resets released apart, in
 reverse order and together (runs section Reset check and coverage).
 
 =================  ============  ================  ==========================
-reset              clock that    least length      note
+reset              clocks that   least length      note
                    must run
 =================  ============  ================  ==========================
-``core_rst_n``     ``core_clk``  1 core cycle      stops ``cfg_clk_out`` low
+``core_rst_n``     ``core_clk``  2 core cycles     stops ``cfg_clk_out`` low
                                                    while it lasts
-``adc_rst_n``      every         1 cycle of each   valids low until 8 cycles
-                   ``adcN_clk``  ``adcN_clk``      after the release
+``adc_rst_n``      ``core_clk``  2 cycles of       valids low until 8 ns
+                   and every     ``core_clk`` and  after the release
+                   ``adcN_clk``  of each
+                                 ``adcN_clk``
 ``s_axi_aresetn``  ``core_clk``  4 core cycles     may be released with
                                                    ``core_rst_n``
-``tx_rst_n``       ``tx_clk``    1 ``tx_clk``      ``dac_out`` zero until
-                                 cycle             two edges after release
+``tx_rst_n``       ``tx_clk``    2 ``tx_clk``      ``dac_out`` zero until
+                                 cycles            two edges after release
 =================  ============  ================  ==========================
 
-The least lengths are those that the same check pulses. A configuration reset that comes with a
-core reset is held inside the macro until four ``cfg_clk`` edges after the
-divider starts, so both may be released together at power-up.
+At these lengths every synchronizer that a reset reaches samples it low,
+whatever the phase of its clock. ``adc_rst_n`` has nine synchronizers, one
+on each ``adcN_clk`` and one on ``core_clk``, and a pulse that only some of
+them see can stop the read side until the next adc reset. A configuration
+reset that comes with a core reset is held inside the macro until four
+``cfg_clk`` edges after the divider starts, so both may be released together
+at power-up.
 
 The raw resets are bounded, not timed, in ``func``: each may change up to
 0.5 ns after the edge at its clock pin, and the path from the pin to each

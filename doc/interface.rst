@@ -121,11 +121,13 @@ Converter contract
 The eight sub-ADCs share one sampling source, so every ``adcN_clk`` has the
 same frequency and a fixed, unknown phase. After ``adc_rst_n`` rises, the
 converter raises ``adcN_valid`` in all eight channels on the same frame and
-keeps it high until the next adc reset. The rise must come at least 8 cycles
-of ``adcN_clk`` after ``adc_rst_n`` rises. That covers the two-stage reset
-synchronizer, the four-cycle stretch and one cycle of spread between the
-eight domains. A channel whose ``adcN_valid`` is already high in its first
-cycle out of reset never starts, and sets its ``valid_early`` status bit.
+keeps it high until the next adc reset. The first ``adcN_clk`` edge at which
+``adcN_valid`` is high must come at least 8 ns (8 periods, counted in time)
+after ``adc_rst_n`` rises at the pin. That covers the reset synchronizer,
+which can take the release one edge late, the four-cycle stretch and the
+channel's first cycle out of reset, in which valid must be low. A channel
+whose ``adcN_valid`` is already high in its first cycle out of reset never
+starts, and sets its ``valid_early`` status bit.
 
 Each FIFO write side starts at the rising edge of ``adcN_valid`` and then
 writes one word every ``adcN_clk`` cycle. The first word written is the word
@@ -244,7 +246,8 @@ reset                      effect
                            and keep their state. Every core-domain register
                            resets: the read side, the FIR pipelines, the
                            coefficients (to the identity), the load engine,
-                           the capture and estimator control, the status
+                           the capture and estimator control and the
+                           accumulators (to zero), the status
                            bits but ``valid_early``, and the output
                            (``dout_valid`` low). The FIFO status bits stay
                            clear until the next start. SRAM contents are kept. The
@@ -279,7 +282,8 @@ reset                      effect
 =========================  ===================================================
 
 No port accepts a transfer while the logic behind it is in reset:
-``dout_valid`` is low during a core or adc reset and until the next start,
+``dout_valid`` is low from at most 8 core cycles after ``core_rst_n`` or
+``adc_rst_n`` falls until the next start,
 the AXI ready outputs are low during the configuration reset, and the
 pass-through outputs zero during its reset.
 
@@ -404,8 +408,10 @@ and new sets in a fixed, lane-independent way.
 
 In release 1.1, and in eco1 with ``swap_in_gap`` at 0 when the swap was
 requested, a swap acts as soon as it is due: requested, with the load engine
-idle and no load pending. The frames of a receive slot can then mix sets as
-above.
+idle and no load pending. If the load engine is idle with no load pending
+when the ``SWAP`` write is taken, and the root gate stays open, the output
+register holds the first frame that uses a new set 8 core cycles after that.
+The frames of a receive slot can then mix sets as above.
 
 Swap in the gap (eco1)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -507,14 +513,19 @@ bits     name                type  meaning
                                    start
 =======  ==================  ====  ==========================================
 
+A read whose address is taken after the write response of ``LOAD``,
+``CAP_START`` or ``EST_START`` shows the command's busy bit set, and
+``cap_done`` or ``est_done`` clear, until the command completes.
+
 Coefficient table and load
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A table word holds tap ``j`` at bits ``12j+11:12j``. With more than 8 taps a
-set takes two words (taps 0 to 7, then the rest) and the table holds 128
-sets. A load copies 16 sets, in order, from the table words starting at the
-base: the set at position ``4k + s`` goes to lane ``k``, select ``s``. The
-table address wraps at 256.
+set takes two words, taps 0 to 7 in the first and tap ``8 + j`` at bits
+``12j+11:12j`` of the second, whose other bits are ignored. The table then
+holds 128 sets. A load copies 16 sets, in order, from the table words
+starting at the base: the set at position ``4k + s`` goes to lane ``k``,
+select ``s``. The table address wraps at 256.
 
 The load engine is idle only when the last set has been written into its
 lane's shadow registers, which includes the top's output register, the lane
@@ -576,19 +587,29 @@ eco1: the receive enable       With the retimed enable registered high at
 rising in the cycle in which   ``R``, a swap acts at ``R + 1`` at the latest.
 the swap would act             One that would act at ``R + 2`` or later
                                waits, and the whole slot uses the old sets.
+``CAP_START`` during a         The new command starts it again. Its done bit
+capture, ``EST_START``         stays clear and the next 512 (or ``2^N``)
+during an estimation           valid frames are taken, with an estimation's
+                               accumulators cleared first.
 capture write against an AXI   The capture write takes the SRAM; the read
 read of that capture           waits for the next free cycle (at most two
                                cycles). It returns the word as stored then.
 AXI read of the table during   The read waits until the load engine is idle.
 a load
-AXI read and write in the      The write is served first, so a read of the
-same cycle                     same register returns the new value.
+AXI read and write in the      The port serves one transfer at a time. A
+same cycle                     write whose address or data is shown goes
+                               ahead of a waiting read, so a read accepted
+                               after a write returns the value that the
+                               write left.
 =============================  ==============================================
 
 Capture
 ^^^^^^^
 
-``CAP_START`` clears ``cap_done`` and captures the next 512 valid frames. A
+``CAP_START`` clears ``cap_done`` and captures 512 valid frames. The first is
+the first valid frame that the output register holds 5 or more core cycles
+after the write is taken (the later of its address and data handshakes), or
+4 or more if a capture is still running one core cycle after that. A
 capture word of lane ``k`` packs two consecutive captured frames, the earlier
 one at bits 47:0. Within a frame's 48 bits: raw sample ``k`` at 11:0, raw
 sample ``k + 4`` at 23:12, corrected sample ``k`` at 35:24 and corrected
@@ -599,8 +620,11 @@ writes, so a capture can be read at any time.
 Estimator
 ^^^^^^^^^
 
-``EST_START`` clears the eight accumulators and ``est_done``, then adds the
-next ``2^N`` valid frames of the selected source. For ``p`` 0 to 6 each
+``EST_START`` clears the eight accumulators and ``est_done``, then adds
+``2^N`` valid frames of the selected source. The first is the first valid
+frame that the output register holds 6 or more core cycles after the write
+is taken (the later of its address and data handshakes), or 5 or more if an
+estimation is still running one core cycle after that. For ``p`` 0 to 6 each
 frame adds ``s[p] * s[p+1]`` to accumulator ``p``. Accumulator 7 adds
 sample 7 of the previous frame times sample 0 of the frame, only when the
 previous frame was valid too. For the first counted frame, the previous

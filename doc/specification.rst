@@ -176,19 +176,28 @@ Converter start
 ^^^^^^^^^^^^^^^
 
 After an adc reset the converter raises ``adcN_valid`` in all eight channels
-on the same frame and keeps it high. The rise must come at least 8 adc cycles
-after ``adc_rst_n`` rises, so that each channel has left reset and has seen
-valid low before it rises.
+on the same frame and keeps it high. The first edge of each ``adcN_clk`` at
+which valid is high must come at least 8 ns after ``adc_rst_n`` rises at the
+pin, counted in time and not in edges (Sagunto-TSC interface, section
+Converter contract), so that each channel has left reset and has seen valid
+low before it rises. In the worst case the release falls in the setup window
+of the first edge after it, so that edge follows the release at once and the
+synchronizer takes the release one edge late:
 
 ======================================================  ==========
-step after ``adc_rst_n`` rises                          adc cycles
+step after ``adc_rst_n`` rises at the pin               adc edge
 ======================================================  ==========
-two-stage reset synchronizer                            2
-four-cycle stretch                                      4
-spread between the eight adc domains                    1
-first cycle out of reset, in which valid must be low    1
-earliest rise of ``adcN_valid``                         8
+first edge, which misses the release                    1
+first synchronizer stage takes the release              2
+second synchronizer stage                               3
+four-cycle stretch                                      4 to 7
+first edge out of reset, at which valid must be low     8
+earliest edge with ``adcN_valid`` high                  9
 ======================================================  ==========
+
+Edge 8 then comes less than 8 ns after the release, and edge 9 more than
+8 ns after it. A release that the first edge takes moves every step one edge
+earlier.
 
 A channel whose valid is already high in its first cycle out of reset does
 not start and sets its sticky ``valid_early`` bit. Because a start needs
@@ -692,10 +701,11 @@ Ports in reset
 ^^^^^^^^^^^^^^
 
 No port accepts a transfer while the logic behind it is in reset.
-``dout_valid`` is low during a core or adc reset and until the next start.
-The AXI ready outputs are low during a configuration reset and its extension
-after a core reset. While a core reset stops ``cfg_clk``, no handshake can
-complete. The pass-through drives zero during its reset. An access in the
+``dout_valid`` drops within 8 core cycles of a core or adc reset and stays
+low until the next start (Sagunto-TSC interface, section Resets of one
+domain). The AXI ready outputs are low during a configuration reset and its
+extension after a core reset. While a core reset stops ``cfg_clk``, no
+handshake can complete. The pass-through drives zero during its reset. An access in the
 first cycle after a reset ends is served normally.
 
 Scan
@@ -713,11 +723,12 @@ In ``shift`` all five clock pins of a lane carry ``scan_clk``, but through
 different paths. The three core pins come through the hub and its trunks, and
 the adc pins through the muxes in the south strip, so their arrivals differ by
 about the latency of the trunk. A chain that crosses between clock pins of a
-lane therefore gets a lock-up latch at each crossing. The lane's constraints
-give the arrival window of each clock pin in ``shift`` as in ``func``, so the
-lane's hold analysis sees the true difference between the pins. Both are
-planned for the scan stitching step and are not built yet. The scan shift
-simulation and the flat timing in ``shift`` cover them.
+lane therefore gets a lock-up latch at each crossing. The scan stitching step
+builds them, and the Sagunto-TSC chip integration, section Scan, gives their
+number in each chain. The lane is closed with all of its clock pins at one
+arrival, in ``shift`` as in ``func``, and the arrival windows of section Lane
+clock pins bind the top. The scan shift simulation and the flat timing in
+``shift`` cover the crossings.
 
 Revisions and ECOs
 ------------------
