@@ -209,7 +209,7 @@ $(eval $(call stamp-rule,top-route,$(ROUTE_HOOKS) flow/scripts/top_pre_cts.tcl \
 SETUP_ECO := run RUN_SCRIPT=$(CURDIR)/flow/scripts/setup_eco.tcl RUN_LOG_NAME_STEM=5_6_setup_eco
 
 # $(1) name of the level's layout call, $(2) results, $(3) reports, $(4) 1
-# for the setup ECO
+# for the setup ECO, $(5) 1 for eco2's change on the routed top
 define route-top-steps
 	$(call $(1),clean_cts clean_route clean_finish)
 	$(call $(1),route)
@@ -219,6 +219,10 @@ define route-top-steps
 	cp $(2)/5_5_clock_trim.odb $(2)/5_route.odb
 	$(if $(4),$(call $(1),$(SETUP_ECO)))
 	$(if $(4),cp $(2)/5_6_setup_eco.odb $(2)/5_route.odb)
+	$(if $(5),cp $(2)/5_route.odb $(2)/5_5_start.odb)
+	$(if $(5),$(call $(1),$(ECO2_TOP_STAGE)))
+	$(if $(5),cp $(2)/5_6_eco2.odb $(2)/5_route.odb)
+	$(if $(5),cp $(2)/5_6_eco2.sdc $(2)/5_route.sdc)
 	$(call $(1),finish)
 	grep -v "^ " $(3)/routed_timing.txt | head -24
 endef
@@ -420,11 +424,11 @@ early-top: $(TOP_SYNTH)/sagunto_tsc.v
 SIGNOFF_CORES ?= $(THREADS)
 SIGNOFF_GRADE_CORES ?= 7
 SIGNOFF_LANE_CORES ?= 4
-SIGNOFF_TOP_CORES ?= 5
+SIGNOFF_TOP_CORES ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(CURDIR)/build/signoff-logs
 SIGNOFF_CHECKS := scan-shift-lane scan-shift-top trunk-report bump-sources flat-timing clock-report \
-  reset-check check-floorplan slvt-check eco1-checks checks-1100
+  reset-check check-floorplan slvt-check eco1-checks eco2-checks checks-1100
 
 # $(1) log name, then the command, which runs in the background
 in-background = { $(2); } > $(SIGNOFF_LOGS)/$(1).log 2>&1 & pids="$$pids $$!"
@@ -432,26 +436,31 @@ wait-all = for pid in $$pids; do wait $$pid || status=1; done; pids=""
 
 signoff:
 	date -u +"sign-off started %F %T UTC"
-	$(MAKE) route-lane abstract-lane eco1-src
+	$(MAKE) route-lane abstract-lane eco1-src eco2-src
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; pids=""; \
-	$(call in-background,layout,$(MAKE) route-top eco1-layout); \
-	$(call in-background,layout_1100,$(MAKE) route-lane-1100 abstract-lane-1100 g1100-src THREADS=$(SIGNOFF_GRADE_CORES)); \
+	$(call in-background,layout,$(MAKE) route-top eco1-layout eco2-layout-lane eco2-abstract-lane eco2-layout eco2-synth); \
+	$(call in-background,layout_1100,$(MAKE) route-lane-1100 abstract-lane-1100 eco2-lane-1100 eco2-abstract-lane-1100 \
+	  g1100-src THREADS=$(SIGNOFF_GRADE_CORES)); \
 	$(wait-all); \
 	tail -n 24 $(SIGNOFF_LOGS)/layout.log $(SIGNOFF_LOGS)/layout_1100.log; \
 	test $$status -eq 0 || exit 1; \
-	date -u +"release layouts and grade lane done %F %T UTC"; \
-	$(call in-background,layout_top_1100,$(MAKE) route-top-1100 THREADS=$(SIGNOFF_GRADE_CORES)); \
+	date -u +"release layouts, eco2 and grade lane done %F %T UTC"; \
+	$(call in-background,layout_top_1100,$(MAKE) route-top-1100 $(G1100_ECO2_SYNTH)/sagunto_tsc.v \
+	  THREADS=$(SIGNOFF_GRADE_CORES)); \
 	$(call in-background,lanes,signoff run signoff/tsc_lane.toml -j $(SIGNOFF_LANE_CORES) $(SIGNOFF_FLAGS); \
 	  signoff run signoff/tsc_lane_1100.toml -j $(SIGNOFF_LANE_CORES)); \
+	$(call in-background,lane_eco2,signoff run signoff/tsc_lane_eco2.toml -j $(SIGNOFF_LANE_CORES)); \
 	$(wait-all); \
-	tail -n 24 $(SIGNOFF_LOGS)/layout_top_1100.log; cat $(SIGNOFF_LOGS)/lanes.log; \
+	tail -n 24 $(SIGNOFF_LOGS)/layout_top_1100.log; cat $(SIGNOFF_LOGS)/lanes.log $(SIGNOFF_LOGS)/lane_eco2.log; \
 	date -u +"grade top done, lanes signed off %F %T UTC"; \
 	$(call in-background,sagunto_tsc,signoff run signoff/sagunto_tsc.toml -j $(SIGNOFF_TOP_CORES)); \
 	$(call in-background,sagunto_tsc_eco1,signoff run signoff/sagunto_tsc_eco1.toml -j $(SIGNOFF_TOP_CORES)); \
+	$(call in-background,sagunto_tsc_eco2,signoff run signoff/sagunto_tsc_eco2.toml -j $(SIGNOFF_TOP_CORES)); \
 	$(call in-background,sagunto_tsc_1100,signoff run signoff/sagunto_tsc_1100.toml -j $(SIGNOFF_TOP_CORES)); \
 	$(wait-all); \
-	cat $(SIGNOFF_LOGS)/sagunto_tsc.log $(SIGNOFF_LOGS)/sagunto_tsc_eco1.log $(SIGNOFF_LOGS)/sagunto_tsc_1100.log; \
+	cat $(SIGNOFF_LOGS)/sagunto_tsc.log $(SIGNOFF_LOGS)/sagunto_tsc_eco1.log $(SIGNOFF_LOGS)/sagunto_tsc_eco2.log \
+	  $(SIGNOFF_LOGS)/sagunto_tsc_1100.log; \
 	date -u +"tops signed off %F %T UTC"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || { echo "project check $$check: FAIL"; status=1; }; \
@@ -626,14 +635,15 @@ coverage:
 
 # continuous integration
 # The model's tests, sign-off's function checks of both levels, the lock,
-# design and bench of eco1's patched copy, the lock and design of the 1.1 GHz
-# grade's levels, the lane through placement with its equivalence check and
-# early sign-off at both grades, the top's early sign-off on its synthesized
-# netlist, the floorplan check and the four-state reset check.
+# design and bench of eco1's and eco2's patched copies (eco2's lane: lock and
+# design), the lock and design of the 1.1 GHz grade's levels, the lane through
+# placement with its equivalence check and early sign-off at both grades, the
+# top's early sign-off on its synthesized netlist, the floorplan check and the
+# four-state reset check of release 1.1 and of eco2.
 CI_OUT := build/signoff/ci
 CI_JOBS ?= 8
 
-.PHONY: ci test-model function-top function-lane function-eco1 function-1100
+.PHONY: ci test-model function-top function-lane function-eco1 function-eco2 function-1100
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -647,15 +657,20 @@ function-lane:
 function-eco1: eco1-src
 	signoff run signoff/sagunto_tsc_eco1.toml --only lock,design,bench --out $(CI_OUT)-eco1 -j $(CI_JOBS)
 
+function-eco2: eco2-src
+	signoff run signoff/tsc_lane_eco2.toml --only lock,design --out $(CI_OUT)-lane-eco2 -j $(CI_JOBS)
+	signoff run signoff/sagunto_tsc_eco2.toml --only lock,design,bench --out $(CI_OUT)-eco2 -j $(CI_JOBS)
+
 # The grade's top is early signed off on its synthesized netlist only in
 # make signoff-1100, since that netlist needs the grade's routed lane.
 function-1100: g1100-src
 	signoff run signoff/tsc_lane_1100.toml --only lock,design --out $(CI_OUT)-lane-1100 -j $(CI_JOBS)
 	signoff run signoff/sagunto_tsc_1100.toml --only lock,design --out $(CI_OUT)-top-1100 -j $(CI_JOBS)
 
-ci: test-model function-top function-lane function-eco1 function-1100 place-lane equivalence-lane early-lane \
-  early-top place-lane-1100 early-lane-1100 check-floorplan reset-check
+ci: test-model function-top function-lane function-eco1 function-eco2 function-1100 place-lane equivalence-lane \
+  early-lane early-top place-lane-1100 early-lane-1100 check-floorplan reset-check eco2-reset-check
 
 # ECOs on the released top
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk
 include grade/1100/grade.mk

@@ -3,17 +3,17 @@ design = "build/g1100/design.json"
 
 [vars]
 run = "g1100"
-lane_views = "build/flow/tsc_lane/abstract_g1100"
-lane_run = "g1100"
+lane_views = "build/flow/tsc_lane/abstract_g1100_eco2"
+lane_run = "g1100_eco2"
 
 [files]
-synth = "build/flow/sagunto_tsc/synth_g1100/sagunto_tsc.v"
+synth = "build/eco2/synth_g1100/sagunto_tsc.v"
 def = "build/flow/sagunto_tsc/results/asap7/sagunto_tsc/$run/6_final.def"
 gds = "build/flow/sagunto_tsc/results/asap7/sagunto_tsc/$run/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/grade_1100.sdc", "constraints/sagunto_tsc.sdc"]
+sdc = ["constraints/grade_1100.sdc", "constraints/sagunto_tsc.sdc", "constraints/sagunto_tsc_eco2.sdc"]
 
 [[mode]]
 name = "shift"

@@ -2,10 +2,10 @@ include = "signoff/tsc_lane_1100.limits.toml"
 design = "build/g1100/tsc_lane.json"
 
 [vars]
-run = "g1100"
+run = "g1100_eco2"
 
 [files]
-synth = "build/flow/tsc_lane/synth/tsc_lane.v"
+synth = "build/eco2/synth_lane/tsc_lane.v"
 def = "build/flow/tsc_lane/results/asap7/tsc_lane/$run/6_final.def"
 gds = "build/flow/tsc_lane/results/asap7/tsc_lane/$run/6_final.gds"
 

@@ -8,7 +8,7 @@ proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-# the ECO's cells in red, its two registers in yellow, the lanes and srams
+# the ECO's cells in red, its registers in yellow, the lanes and srams
 # in blue and the other cells in green
 set prefix $::env(ECO_PREFIX)
 set registers $::env(ECO_REGISTERS)
@@ -46,8 +46,12 @@ foreach control {Shape\ Types/Routing/* Nets/Power Nets/Ground Instances/Physica
 set die [$block getDieArea]
 lassign [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {microns $dbu}] dx0 dy0 dx1 dy1
 set pixel [expr {($dx1 - $dx0) / ($::env(IMAGE_WIDTH) - 20.0)}]
+set legend "+ and red: the [llength $marked] cells of the ECO"
+if {[llength $registers] > 0} {
+  append legend ", yellow: its [llength $registers] registers"
+}
 add_label -position [list $dx0 [expr {$dy1 + 20 * $pixel}]] -anchor "bottom left" -color white -size 12 \
-  "+ and red: the [llength $marked] cells of the ECO, yellow: its two registers, blue: lanes and SRAMs, green: other cells"
+  "$legend, blue: lanes and SRAMs, green: other cells"
 file delete $::env(IMAGE)
 save_image -area [list [expr {$dx0 - 10 * $pixel}] [expr {$dy0 - 10 * $pixel}] \
   [expr {$dx1 + 10 * $pixel}] [expr {$dy1 + 40 * $pixel}]] -width $::env(IMAGE_WIDTH) $::env(IMAGE)
