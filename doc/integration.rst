@@ -15,12 +15,21 @@ connect, clock and test the macro. Figures come from the release layouts,
 built by ``make signoff`` at commit 00b6f77 (Sagunto-TSC release 1.1), unless
 another run is named.
 
-Two revisions of the top can be delivered. Release 1.1 is the frozen design.
-eco1 is release 1.1's routed top changed by an ECO (Sagunto-TSC interface,
-section Revisions): the same outline, pins, placement and clock tree, with
-77 cells added for ``SWAP_CONTROL`` and for commands held through a core
-reset. Software tells them apart by ``ID`` (0x54534301 and 0x54534302).
-Everything in this manual holds for both unless eco1 is named.
+Three revisions of the macro can be delivered (Sagunto-TSC interface,
+section Revisions). Release 1.1 is the frozen design. eco1 (release 1.2) is
+release 1.1's routed top changed by an ECO: the same outline, pins,
+placement and clock tree, with 77 cells added for ``SWAP_CONTROL`` and for
+commands held through a core reset, and release 1.1's lane. eco2 (release
+1.4) is eco1's routed top and release 1.1's routed lane changed by ECOs that
+mend two faults of the others: 7 cells added at the top, so that the
+configuration reset holds the AXI valid and ready outputs low from the
+first ``cfg_clk_out`` edge, and in each lane 4 gates removed and 2
+inverters added, so that a core reset keeps ``valid_early``. eco2 is the
+revision to take. Its outline, pins, pin order, placement of every other
+cell and clock trees are eco1's and release 1.1's, and its lane has release
+1.1's LEF. Software tells release 1.1 from the others by ``ID``
+(0x54534301 and 0x54534302); eco1 and eco2 read the same ``ID``.
+Everything in this manual holds for all three unless a revision is named.
 
 Views
 -----
@@ -49,7 +58,9 @@ abstract views, which relate every arc to the ``core_clk`` pin and are 27 to
 61 ps more pessimistic on the late arcs of ``rx_clk`` and ``shadow_clk``
 registers (run record Hand-off views, section Lane views). The ECO'd top's
 views are in ``build/views/sagunto_tsc_eco1/``, written and checked in the
-same way as release 1.1's.
+same way as release 1.1's, and eco2's views of both levels in
+``build/views/tsc_lane_eco2/`` and ``build/views/sagunto_tsc_eco2/``
+(``make views-eco2``).
 
 The timing views were written with the clock trees built and without the
 inputs' driving cell. Their arcs carry no derate, although the constraints
@@ -260,6 +271,14 @@ the pin: an input may change up to 1.0 ns after that edge and must hold
 until the edge itself, and an output is valid 1.0 ns before the next edge
 and holds through the edge. A core reset stops ``cfg_clk_out`` low, and in
 ``shift`` it carries ``scan_clk``.
+
+In eco2 the five valid and ready outputs also have a path from
+``cfg_rst_n``, a core clock register, through their gates, so that they are
+low at the first ``cfg_clk_out`` edge after a core reset. The top's
+constraints time that path over a whole ``cfg_clk`` period with no hold
+check (``constraints/sagunto_tsc_eco2.sdc`` gives the reason). In the
+timing views it is part of the arcs from ``core_clk`` to those outputs,
+which the chip times as the other AXI outputs.
 
 The timing views have no arc from ``core_clk`` to ``cfg_clk_out``. Its
 latency, from the edge at ``core_clk`` to the edge at ``cfg_clk_out``, early

@@ -9,14 +9,19 @@ coefficients are two's complement. Bit 0 is the least significant bit.
 Revisions
 ---------
 
-The same tree builds two revisions of ``sagunto_tsc``. Release 1.1 is the
+The same tree builds three revisions of ``sagunto_tsc``. Release 1.1 is the
 frozen design. eco1 is release 1.1 with one functional change, made as an
 ECO on its routed top: the ``SWAP_CONTROL`` field, which can hold a swap
-until the root gate is closed. The lane is the same in both. Where the two
-differ, this manual marks the text with the revision: ``ID``, the register at
-0x002C, the swap rule in section Coefficient swap timing, ``swap_pending``
-and the rows of section Requests that meet that name eco1. Everything else
-holds for both.
+until the root gate is closed. eco2 is eco1 with two faults mended, made as
+ECOs on eco1's routed top and on the routed lane: the configuration reset
+holds the AXI valid and ready outputs low from the first ``cfg_clk_out``
+edge, and a core reset leaves ``valid_early`` as it was. The 1.1 GHz grade
+has eco2's function. Where the revisions differ, this manual marks the text
+with the revision: ``ID``, the register at 0x002C, the swap rule in section
+Coefficient swap timing, ``swap_pending``, the rows of section Requests that
+meet that name eco1, and the rows of section Resets of one domain that name
+eco2. Everything else holds for all three. eco2 reads the same ``ID`` as
+eco1.
 
 Frames and samples
 ------------------
@@ -249,7 +254,10 @@ reset                      effect
                            the capture and estimator control and the
                            accumulators (to zero), the status
                            bits but ``valid_early``, and the output
-                           (``dout_valid`` low). The FIFO status bits stay
+                           (``dout_valid`` low). In eco2 ``valid_early``
+                           keeps its value through the reset; in release
+                           1.1 and eco1 it reads 0 from the reset until two
+                           core cycles after it. The FIFO status bits stay
                            clear until the next start. SRAM contents are kept. The
                            FIFO writers run on. After the reset the read side
                            restarts by the start rule, with no adc reset.
@@ -270,7 +278,13 @@ reset                      effect
 ``s_axi_aresetn`` alone    Resets the register file. The port accepts no
                            address or data (ready low) and gives no response
                            while the reset lasts. A transfer in flight is
-                           lost. The core domain keeps running with the
+                           lost. In eco2 every valid and ready output is low
+                           at each ``cfg_clk_out`` edge of the reset, the
+                           first included, also when the reset falls inside
+                           a core reset and at power-up. In release 1.1 and
+                           eco1 the first edge after ``cfg_clk`` starts
+                           again shows what the output registers held
+                           before. The core domain keeps running with the
                            configuration it had, so a load, capture or
                            estimation that has started completes, and in
                            eco1 a swap bound to the gap stays bound.

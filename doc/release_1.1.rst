@@ -143,3 +143,17 @@ Found after the release:
   three core pins. The hand-off views of the lane are now written with a
   clock for each pin (run record Hand-off views, section Lane views); the
   abstract that release 1.1's top was built with is unchanged.
+* The AXI valid and ready outputs (``s_axi_awready``, ``s_axi_wready``,
+  ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``) are cleared on
+  ``cfg_clk`` by the configuration reset, so while a core reset stops
+  ``cfg_clk`` they keep their state. At the first ``cfg_clk_out`` edge
+  after a core reset with a configuration reset inside it, a response of a
+  transfer that the configuration reset dropped can still be offered, and
+  at the first edge after power-up they carry their power-up state. Release
+  1.4 (eco2) mends it; release 1.1 keeps it. A master on release 1.1 should
+  hold ``BREADY`` and ``RREADY`` low, and wait before a first request, for
+  two ``cfg_clk_out`` edges after its reset ends.
+* ``valid_early`` is cleared by the lane's core reset and reads 0 from a
+  core reset until two core cycles after it, so a ``STATUS`` read that a
+  core reset held can miss it. Release 1.4 mends it; on release 1.1 a
+  second read gives the bit again.

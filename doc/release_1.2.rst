@@ -238,3 +238,12 @@ left as they are:
   clock for each core pin; nothing checks that the two stay alike.
 * The SRAMs have typical views only, so every figure that rests on them is
   an estimate.
+
+Found after the release:
+
+* Two faults of release 1.1 are in eco1 too: the AXI valid and ready
+  outputs can show their state from before a core reset, or from power-up,
+  at the first ``cfg_clk_out`` edge of a configuration reset, and a
+  ``STATUS`` read that a core reset held can miss ``valid_early``
+  (Sagunto-TSC release 1.1, section Open items and weaknesses). Release 1.4
+  (eco2) mends both on eco1's top and on the lane.

@@ -208,3 +208,10 @@ Other weaknesses, known and left as they are:
   record's 2% (18 of 18) and did not write them again.
 * The weaknesses of release 1.2 that its note lists hold for the grade too,
   since the grade has its function and its bench.
+
+Found after the release:
+
+* The two faults that release 1.2 shares with release 1.1 (the AXI outputs
+  at the first ``cfg_clk_out`` edge of a configuration reset, and
+  ``valid_early`` in a core reset) are in the grade too, which has release
+  1.2's function. Release 1.4 mends them on the grade's routed levels.

@@ -703,9 +703,11 @@ Ports in reset
 No port accepts a transfer while the logic behind it is in reset.
 ``dout_valid`` drops within 8 core cycles of a core or adc reset and stays
 low until the next start (Sagunto-TSC interface, section Resets of one
-domain). The AXI ready outputs are low during a configuration reset and its
-extension after a core reset. While a core reset stops ``cfg_clk``, no
-handshake can complete. The pass-through drives zero during its reset. An access in the
+domain). The AXI valid and ready outputs are low at every ``cfg_clk_out``
+edge of a configuration reset and of its extension after a core reset, the
+first edge after a core reset or power-up included. ``cfg_rst_n`` is a core
+clock register, so it gates those five outputs while ``cfg_clk`` is stopped.
+While a core reset stops ``cfg_clk``, no handshake can complete. The pass-through drives zero during its reset. An access in the
 first cycle after a reset ends is served normally.
 
 Scan
@@ -733,7 +735,7 @@ clock pins bind the top. The scan shift simulation and the flat timing in
 Revisions and ECOs
 ------------------
 
-A change to a frozen design is made as an ECO on its routed top, not as a
+A change to a frozen design is made as an ECO on its routed levels, not as a
 new build, and is signed off on its own:
 
 * The frozen design's RTL, scripts and make targets stay as they are, so
@@ -742,16 +744,16 @@ new build, and is signed off on its own:
 * The ECO's RTL and test change is a patch in ``eco/NAME/``, which ``make``
   applies to a copy of the tree under ``build/``. The patched RTL is
   synthesized again as the reference for equivalence.
-* The ECO script runs on the frozen top's final routed database (after the
-  clock trim stage). It adds cells in free sites beside the logic that they
+* The ECO script runs on the level's final routed database (for the top,
+  after the clock trim stage). It adds cells in free sites beside the logic that they
   join, moves no cell of the start database, removes only cells that the
   change leaves without a function, and routes the nets that it touches
   incrementally with the flow's layer settings and wire model (signals M2 to
   M7, clocks from M4). Fill and GDS follow.
 * A new register is a scan flop on one of the top's chains.
-* The ECO has its own sign-off configuration with the top's limits, a
-  ``[frozen]`` table whose start is the frozen routed top as ``make``
-  rebuilds it, and the ECO's own targets (cells added, removed and resized,
+* The ECO has its own sign-off configuration with the level's limits, a
+  ``[frozen]`` table whose start is the routed level that it changes as
+  ``make`` rebuilds it, and the ECO's own targets (cells added, removed and resized,
   nets rerouted) as goals, each bound derived from the script's list of
   edits and a stated allowance.
 * The project's checks (scan shift, the four-state reset check, flat timing
@@ -765,6 +767,15 @@ Each joins one of the top's chains just ahead of a flop of its own clock
 region, so the chain on ``scan_in[17]`` grows from 553 to 554 flops and the
 one on ``scan_in[19]`` from 613 to 614. The other chains keep their
 lengths.
+
+eco2 mends two faults of every earlier revision, on eco1's top and on the
+lane (section Ports in reset and section Core reset alone). At the top, the
+five AXI valid and ready outputs are gated by ``cfg_rst_n``, a path that the
+constraints bound by one core period instead of the AXI output budget. In
+the lane, the synchronizer of each channel's early flag takes no reset, so
+``valid_early`` is cleared only by the adc reset. No register is added, so
+every chain keeps its length. The 1.1 GHz grade takes the same change on its
+own routed levels.
 
 Targets
 -------
