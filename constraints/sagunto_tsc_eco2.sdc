@@ -12,6 +12,11 @@
 # between cfg_clk_out edges only by falling, and only while s_axi_aresetn is
 # low.
 set axi_handshake [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
-set cfg_reset [get_cells {u_clock_reset.cfg_rst_n$_DFFE_PP_}]
+# synthesis names the register through the kept hierarchy, the layout by its
+# flat name.
+set cfg_reset [get_cells -quiet {u_clock_reset.cfg_rst_n$_DFFE_PP_}]
+if {[llength $cfg_reset] == 0} {
+  set cfg_reset [get_cells {u_clock_reset/cfg_rst_n$_DFFE_PP_}]
+}
 set_multicycle_path -setup -start 2 -from $cfg_reset -to $axi_handshake
 set_false_path -hold -from $cfg_reset -to $axi_handshake

@@ -58,8 +58,9 @@ eco2-synth: $(ECO2_LANE_SYNTH)/tsc_lane.v $(ECO2_SYNTH)/sagunto_tsc.v
 $(ECO2_LANE_SYNTH)/tsc_lane.v: $(ECO2)/design.json tools/synth.tcl $(LANE_SDC)
 	$(call run-synthesis,tsc_lane,$(ECO2_LANE_SYNTH),$(ECO2_RTL),$(LANE_SDC),,,)
 
-$(ECO2_SYNTH)/sagunto_tsc.v: $(ECO2)/design.json tools/synth.tcl $(TOP_SDC) $(ECO2_TOP_LANE_ABSTRACT)/tsc_lane.lef
-	$(call run-synthesis,sagunto_tsc,$(ECO2_SYNTH),$(ECO2_RTL),$(TOP_SDC),tsc_lane,$(SRAM_LIBS) $(ECO2_TOP_LANE_ABSTRACT)/tsc_lane_slow.lib,$(SRAM_LEFS) $(ECO2_TOP_LANE_ABSTRACT)/tsc_lane.lef)
+$(ECO2_SYNTH)/sagunto_tsc.v: $(ECO2)/design.json tools/synth.tcl $(ECO2)/constraints/sagunto_tsc.sdc \
+  $(ECO2_TOP_LANE_ABSTRACT)/tsc_lane.lef
+	$(call run-synthesis,sagunto_tsc,$(ECO2_SYNTH),$(ECO2_RTL),$(ECO2)/constraints/sagunto_tsc.sdc,tsc_lane,$(SRAM_LIBS) $(ECO2_TOP_LANE_ABSTRACT)/tsc_lane_slow.lib,$(SRAM_LEFS) $(ECO2_TOP_LANE_ABSTRACT)/tsc_lane.lef)
 
 # the lane's ECO on release 1.1's routed lane, then fill, the final report
 # and GDS, and the lane's abstract and timing views, a corner a run
@@ -159,18 +160,19 @@ eco2-trunk-report: $(ECO2_RESULTS)/6_final.gds
 	grep -q "every target met" $(ECO2_REPORTS)/trunk_slow.txt
 	grep -q "every target met" $(ECO2_REPORTS)/trunk_fast.txt
 
-# the change's constraints after the top's, for flat timing and the views
+# the change's constraints after the top's, for the reference synthesis,
+# flat timing and the views
 $(ECO2)/sagunto_tsc.flat.sdc: constraints/sagunto_tsc.flat.sdc $(ECO2_SDC)
 	mkdir -p $(@D)
 	cat $^ > $@.part
 	mv $@.part $@
 
-$(ECO2)/views/sagunto_tsc.sdc: $(TOP_SDC) $(ECO2_SDC)
+$(ECO2)/constraints/sagunto_tsc.sdc: $(TOP_SDC) $(ECO2_SDC)
 	mkdir -p $(@D)
 	cat $^ > $@.part
 	mv $@.part $@
 
-$(ECO2)/views/tsc_lane.sdc: $(LANE_SDC)
+$(ECO2)/constraints/tsc_lane.sdc: $(LANE_SDC)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -216,8 +218,8 @@ eco2-slvt-check: $(ECO2_RESULTS)/6_final.gds
 # parasitics and compared with their sign-off, as for release 1.2
 .PHONY: views-eco2
 
-views-eco2: $(ECO2)/views/tsc_lane.sdc $(ECO2)/views/sagunto_tsc.sdc
-	$(MAKE) views-lane views-check-lane views-top views-check-top VIEWS_FUNC_SDC_DIR=$(ECO2)/views \
+views-eco2: $(ECO2)/constraints/tsc_lane.sdc $(ECO2)/constraints/sagunto_tsc.sdc
+	$(MAKE) views-lane views-check-lane views-top views-check-top VIEWS_FUNC_SDC_DIR=$(ECO2)/constraints \
 	  VIEWS_LANE=tsc_lane_eco2 VIEWS_LANE_RESULTS=$(ECO2_LANE_RESULTS) VIEWS_LANE_ABSTRACT=$(ECO2_LANE_ABSTRACT) \
 	  VIEWS_LANE_SIGNOFF=$(ECO2_SIGNOFF)/tsc_lane_eco2 \
 	  VIEWS_TOP=sagunto_tsc_eco2 VIEWS_TOP_RESULTS=$(ECO2_RESULTS) VIEWS_SIGNOFF=$(ECO2_SIGNOFF)/sagunto_tsc_eco2

@@ -29,19 +29,20 @@ $(G1100)/%.sdc: $(G1100_SETTINGS) constraints/%.sdc
 	cat $^ > $@.part
 	mv $@.part $@
 
-# eco2's constraints follow the top's in flat timing and the views, since
-# the change is made after the layout's own stages
+# eco2's constraints follow the top's in eco2's reference synthesis, flat
+# timing and the views, since the change is made after the layout's own
+# stages
 $(G1100)/sagunto_tsc.flat.sdc: $(G1100_SETTINGS) constraints/sagunto_tsc.flat.sdc $(ECO2_SDC)
 	mkdir -p $(@D)
 	cat $^ > $@.part
 	mv $@.part $@
 
-$(G1100)/views/sagunto_tsc.sdc: $(G1100_TOP_SDC) $(ECO2_SDC)
+$(G1100)/eco2/sagunto_tsc.sdc: $(G1100_TOP_SDC) $(ECO2_SDC)
 	mkdir -p $(@D)
 	cat $^ > $@.part
 	mv $@.part $@
 
-$(G1100)/views/tsc_lane.sdc: $(G1100_LANE_SDC)
+$(G1100)/eco2/tsc_lane.sdc: $(G1100_LANE_SDC)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -178,9 +179,9 @@ early-top-1100: $(G1100_ECO2_SYNTH)/sagunto_tsc.v $(G1100)/design.json
 # the top's reference for equivalence
 G1100_ECO2_SYNTH := $(ECO2)/synth_$(G1100_RUN)
 
-$(G1100_ECO2_SYNTH)/sagunto_tsc.v: $(ECO2)/design.json $(STAMPS)/g1100-top-synth.sha256 $(G1100_TOP_SDC) \
+$(G1100_ECO2_SYNTH)/sagunto_tsc.v: $(ECO2)/design.json $(STAMPS)/g1100-top-synth.sha256 $(G1100)/eco2/sagunto_tsc.sdc \
   $(G1100_ECO2_LANE_ABSTRACT)/tsc_lane.lef
-	$(call run-synthesis,sagunto_tsc,$(G1100_ECO2_SYNTH),$(ECO2_RTL),$(G1100_TOP_SDC),tsc_lane,$(SRAM_LIBS) $(G1100_ECO2_LANE_ABSTRACT)/tsc_lane_slow.lib,$(SRAM_LEFS) $(G1100_ECO2_LANE_ABSTRACT)/tsc_lane.lef)
+	$(call run-synthesis,sagunto_tsc,$(G1100_ECO2_SYNTH),$(ECO2_RTL),$(G1100)/eco2/sagunto_tsc.sdc,tsc_lane,$(SRAM_LIBS) $(G1100_ECO2_LANE_ABSTRACT)/tsc_lane_slow.lib,$(SRAM_LEFS) $(G1100_ECO2_LANE_ABSTRACT)/tsc_lane.lef)
 
 # sign-off of both levels of the grade, the lane first, since the top's
 # levels check reads the lane's run
@@ -288,8 +289,8 @@ slvt-check-1100: $(G1100_TOP_RESULTS)/6_final.gds
 # sign-off parasitics and compared with its sign-off, as for release 1.2
 .PHONY: views-1100 trunk-plan-1100
 
-views-1100: $(G1100)/views/tsc_lane.sdc $(G1100)/tsc_lane.views.sdc $(G1100)/views/sagunto_tsc.sdc
-	$(MAKE) views-lane views-check-lane views-top views-check-top VIEWS_FUNC_SDC_DIR=$(G1100)/views \
+views-1100: $(G1100)/eco2/tsc_lane.sdc $(G1100)/tsc_lane.views.sdc $(G1100)/eco2/sagunto_tsc.sdc
+	$(MAKE) views-lane views-check-lane views-top views-check-top VIEWS_FUNC_SDC_DIR=$(G1100)/eco2 \
 	  VIEWS_LANE=tsc_lane_1100 VIEWS_LANE_RESULTS=$(G1100_ECO2_LANE_RESULTS) VIEWS_LANE_ABSTRACT=$(G1100_ECO2_LANE_ABSTRACT) \
 	  LANE_VIEW_SDC=$(G1100)/tsc_lane.views.sdc VIEWS_LANE_SIGNOFF=$(G1100_SIGNOFF)/tsc_lane_1100 \
 	  VIEWS_TOP=sagunto_tsc_1100 VIEWS_TOP_RESULTS=$(G1100_TOP_RESULTS) VIEWS_SIGNOFF=$(G1100_SIGNOFF)/sagunto_tsc_1100
