@@ -55,8 +55,9 @@ file                       change
 The register names of the top do not change. In the lane the four flops of
 the two synchronizers take the names that synthesis gives them without the
 reset (``stage1$_DFF_P_`` for ``stage1$_SDFF_PP0_``). The patched RTL is
-synthesized again for each level (``make eco2-synth``) as the reference for
-sign-off's ``equiv``.
+synthesized again for each level (``make eco2-synth``), with the change's
+constraints after the level's own, as the reference for sign-off's
+``equiv``.
 
 ``cfg_rst_n`` rises only at a core edge at which ``cfg_clk`` rises, with the
 registers behind the gates already cleared, and falls only two or more core
@@ -201,6 +202,21 @@ What failed on the way
   longest, 1.0 ns. The paths are now a setup multicycle of two core cycles
   from the register, which times them as a path from a ``cfg_clk``
   register is timed.
+* The first reference syntheses read the top's constraints without the
+  change's. Synthesis then saw the gate's paths with no time against the
+  AXI budget and relaxed the whole core clock to 2 ns (11,277 cells for the
+  release top, 11,689 for the grade's, against 10,934 and 11,287 before the
+  change). The references now read the change's constraints after the
+  top's, and synthesis names the ``cfg_rst_n`` register through its kept
+  hierarchy, so the constraint finds it under either name.
+* The 1.1 GHz grade's lane first took the lane ECO inside its own layout
+  variant. Its timing views then moved in the fourth decimal of a few table
+  indices, synthesis of the grade's top gave another netlist, and the
+  rebuilt top stopped at the clock trim stage with two lanes' shadow lead
+  out of its range (-3.4 and -3.8 ps). The grade's lane now takes the ECO in
+  a variant of its own (``g1100_eco2``), and the top is built with the views
+  from before it, which gives the same netlist and layout as release 1.3 up
+  to the ECO.
 * The ECO scripts first read the timing of the edited paths after
   ``extract_parasitics`` alone, which the layout tool's timer does not
   take: the slack had no wire in it. Both scripts now write the extracted
