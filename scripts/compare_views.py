@@ -115,6 +115,9 @@ def read_arrivals(path):
     return pins, clocks
 
 
+INNER_EXCEPTIONS = []
+
+
 def boundary_sdc(source, arrivals, output, scale):
     """The constraints as read, with every clock reference moved into the
     port delays, so that the view's ideal clock pins can be timed."""
@@ -151,6 +154,10 @@ def boundary_sdc(source, arrivals, output, scale):
             # onto them. Those of the SRAMs' cells sit inside the view.
             if "[get_lib_cells" not in line:
                 kept.append(line)
+        elif command in ("set_multicycle_path", "set_false_path") and "[get_cells" in line:
+            # An exception from a register inside the level has no object in
+            # the view, whose arcs hold that register's paths to the ports.
+            INNER_EXCEPTIONS.append(line)
         elif command in ("set_clock_uncertainty", "set_case_analysis", "set_driving_cell", "set_load",
                          "set_max_delay", "set_false_path"):
             if "[get_pins" in line:
@@ -476,6 +483,9 @@ def main():
         lines.append(f"{mode:6} {corner:8} {side:4} {direction:7} {group:18} {text(signoff):>10} {text(routed):>10} "
                      f"{text(view):>10} {text(difference):>14} {text(tolerance):>10}  {verdict}")
     lines += [note for note in notes if note]
+    if INNER_EXCEPTIONS:
+        lines.append(f"note: {len(set(INNER_EXCEPTIONS))} exceptions from registers inside the level are left out "
+                     f"of the views' sessions: " + "; ".join(sorted(set(INNER_EXCEPTIONS))))
     lines.append(f"views against sign-off, tolerance {args.tolerance:g} ps: "
                  + ("every group within" if misses == 0 else f"{misses} groups beyond or missing"))
     open(args.report, "w").write("\n".join(lines) + "\n")
