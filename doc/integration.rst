@@ -372,10 +372,10 @@ every corner, and these figures rest on them:
 1.1 GHz grade
 -------------
 
-The 1.1 GHz grade serves an 8.8 GS/s converter. It has release 1.2's
-function, ``ID`` 0x54534302 included, and release 1.1's outline, pins, pin
-order, bumps, power grid and floorplan at both levels, so it takes release
-1.2's place in the chip's floorplan with no change there. Sign-off checks
+The 1.1 GHz grade serves an 8.8 GS/s converter. It has eco2's function,
+``ID`` 0x54534302 included, and release 1.1's outline, pins, pin order,
+bumps, power grid and floorplan at both levels, so it takes release 1.4's
+place in the chip's floorplan with no change there. Sign-off checks
 the pins, pin order and outline of both levels against release 1.1's
 routed DEF (``frozen``). Everything in this manual holds for the grade
 except what this section names.
@@ -383,14 +383,14 @@ except what this section names.
 ===============  ========  ====================================================
 clock            period    source and use
 ===============  ========  ====================================================
-``core_clk``     0.909 ns  as in release 1.2
-``adcN_clk``     0.909 ns  as in release 1.2
-``tx_clk``       0.909 ns  as in release 1.2
-``scan_clk``     10.0 ns   as in release 1.2
+``core_clk``     0.909 ns  as in release 1.4
+``adcN_clk``     0.909 ns  as in release 1.4
+``tx_clk``       0.909 ns  as in release 1.4
+``scan_clk``     10.0 ns   as in release 1.4
 ``cfg_clk_out``  1.818 ns  output, ``core_clk`` divided by two
 ===============  ========  ====================================================
 
-The port budgets are the same figures in ns as in release 1.2, so at the
+The port budgets are the same figures in ns as in release 1.4, so at the
 chip they leave 91 ps less of each cycle: 529 ps from an adc word's pin to
 its capture register, 429 ps from a register to ``dout_*``, 329 ps from
 ``tdd_rx_en``, 788 ps each way on the AXI port and 479 ps each way on the
@@ -401,7 +401,7 @@ hold it so. Their hold is timed.
 
 The grade's views are written by ``make views-1100`` into
 ``build/views/tsc_lane_1100/`` and ``build/views/sagunto_tsc_1100/``, named
-as release 1.2's. The chip must take the grade's views, not release 1.2's:
+as release 1.4's. The chip must take the grade's views, not release 1.4's:
 the lane's flops are lvt cells, so its timing differs, and the top's
 netlist and trees are its own.
 
@@ -410,11 +410,12 @@ What differs inside the macro:
 * The lane keeps release 1.1's netlist with its flops on lvt cells of the
   same footprints and more slvt cells (21.4% of the lane's cells, 17.8% of
   the whole design), and its port budgets to the top and the peer lanes are
-  605 ps each way (635 ps in release 1.2), from the measured 331 ps of
+  605 ps each way (635 ps in release 1.4), from the measured 331 ps of
   exchange wire outside the lanes.
-* The top is synthesized and laid out again from eco1's RTL at 909 ps. Its
-  pass-through outputs carry shift hold buffers, and its clock trunk's aim is
-  taken from the lane clock pin windows.
+* The top is synthesized and laid out again from eco1's RTL at 909 ps, and
+  eco2's change is then made on both routed levels by eco2's scripts. Its
+  pass-through outputs carry shift hold buffers, and its clock trunk's aim
+  is taken from the lane clock pin windows.
 * The lane clock pin windows are release 1.1's moved by the grade lane's
   latencies (at most 4 ps). On the grade's top 12 of the 80 pin windows
   (each pin in each mode at each corner) are missed, 10 late and 2 early,
@@ -422,14 +423,14 @@ What differs inside the macro:
   closure, section Lane clock windows).
 
 The grade is not wholly signed off (README, section 1.1 GHz grade; release
-1.3's note). Flat timing of both levels misses ``tdd_rx_en``'s budget by
+1.4's note). Flat timing of both levels misses ``tdd_rx_en``'s budget by
 8.7 ps at the slow corner, so until that is closed the chip must give
 ``tdd_rx_en`` 8.7 ps more than its 550 ps input delay allows, that is valid
 by 541.3 ps after the edge.
 
 Sign-off reads 108.2 mW for the grade's top with each lane at 13.2 mW,
-against 97.5 and 11.6 mW in release 1.2, with the SRAMs at 4.4 and 2.75 mW
+against 97.5 and 11.6 mW in release 1.4, with the SRAMs at 4.4 and 2.75 mW
 each. The static drop is 1.157% (VDD) and 1.189% (VSS) at the top, an
-estimate as in release 1.2, and 0.139% and 0.113% in the lane, inside the
+estimate as in release 1.4, and 0.139% and 0.113% in the lane, inside the
 levels' shares of 1.7% and 0.3%. The bench's workload runs ``tx_clk`` at
 1.0 ns, so the pass-through's share of that power is counted at 1.0 GHz.

@@ -277,3 +277,56 @@ to 04:08:49 UTC, beside the project checks. A release run takes no row of
    PASS  levels       1 of 1 items passed, 0 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF FAIL sagunto_tsc_1100 (not signed off): 30 passed; failed: bench; not applicable: antenna, rebuilt, faults
+
+Release 1.4
+-----------
+
+Excerpts of the logs of release 1.4 (Sagunto-TSC release 1.4), eco2 and the
+grade with its change; the words in brackets after a line are added here to
+name the check, and the broken copies' expected failures are left out. The
+layouts and sign-off outputs are those of ``make signoff THREADS=8
+SIGNOFF_GRADE_CORES=7`` of commit acfdcd1, run from a clean clone from
+23:31 on 2026-12-22 to 01:39 UTC on 2026-12-23.
+
+.. code-block:: text
+
+   sign-off started 2026-12-22 23:31:13 UTC
+   eco2: 4 reset gates removed                 (lane, and again on the grade's lane)
+   eco2: 4 flops renamed
+   eco2: 7 cells added, 7 nets added           (top, and again on the grade's top)
+   eco2: 13 nets routed again
+   release layouts, eco2 and grade lane done 2026-12-22 23:39:20 UTC
+   SIGNOFF PASS tsc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tsc_lane_1100: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tsc_lane_eco2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   grade top done, lanes signed off 2026-12-23 00:15:22 UTC
+   SIGNOFF PASS sagunto_tsc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sagunto_tsc_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS sagunto_tsc_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF OPEN sagunto_tsc_1100 (not signed off): 30 passed; open: bench; not applicable: antenna, rebuilt, faults
+   tops signed off 2026-12-23 00:58:06 UTC
+   SCAN SHIFT PASS: 4 chains                   (eco2's lane)
+   SCAN SHIFT PASS: 20 chains                  (eco2's top)
+   trunk report, slow corner: every target met (eco2)
+   trunk report, fast corner: every target met (eco2)
+   timing result: PASS                         (eco2: func slow, func fast, shift slow, shift fast)
+   clock result: PASS                          (eco2: slow, fast)
+   reset apart: pass                           (eco2's RTL, with the gate's three facts)
+   reset reverse: pass
+   reset together: pass
+   PASS utilization: 57.5% of the core at the floorplan, target 56% within 1.5 points   (eco2's lane)
+   PASS utilization: 52.3% of the core at the floorplan, target 52% within 1.5 points   (eco2's top)
+   whole design: standard cells 155825, slvt share 7.9% (at most 32%): PASS             (eco2)
+   trunk report, slow corner: 8 targets missed (grade)
+   trunk report, fast corner: 4 targets missed (grade)
+   project check trunk-report-1100: FAIL
+   project check flat-timing-1100: FAIL
+   project check check-floorplan-1100: FAIL
+   sign-off ended 2026-12-23 01:38:46 UTC
+
+The release runs on the same layouts:
+
+.. code-block:: text
+
+   SIGNOFF PASS tsc_lane_eco2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sagunto_tsc_eco2: 31 passed; not applicable: antenna, rebuilt, faults

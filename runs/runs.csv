@@ -40,3 +40,7 @@ g1100-8,tsc_lane_1100,gds,56.78,0,14.70,0,0,,REMOVE_ABC_BUFFERS = 1: 57.47% at t
 g1100-4,sagunto_tsc_1100,gds,-4.51,-4.51,14.56,0,0,,grade top with lane g1100-8: a scan hop (core_clk lock-up latch into a tx_clk pass-through SI) misses setup in func; 33 lane pin windows missed; not adopted
 g1100-5,sagunto_tsc_1100,gds,-14.62,-14.62,13.90,0,0,,run 3 with a half step of the lanes' branch (TRUNK_HALF_STEP_REGIONS; commit 82ffc72): branch 501 ps against an aim of 503; 12 lane pin windows missed by up to 9.2 ps
 g1100-5-eco,sagunto_tsc_1100,gds,9.96,0,13.90,0,0,,setup ECO takes hold12414 off tdd_rx_en; release 1.3 (make signoff of commit 55af250): sign-off OPEN on the bench's tx_clk only; setup +14.3 ps; hold +12.9 ps; flat tdd_rx_en -8.7 ps
+eco2-lane,tsc_lane_eco2,gds,38.60,0,16.08,0,0,,eco2 on release 1.1's routed lane: the early flag synchronizers' 4 reset gates removed and 2 inverters added; 4 flops renamed; 10 nets routed again; sign-off PASS
+eco2-top,sagunto_tsc_eco2,gds,20.1,0,13.8,0,0,,eco2 on eco1's routed top: 5 AND2 gates on the AXI valid and ready outputs with cfg_rst_n through an inverter and a tap; 13 nets routed again; sign-off PASS
+g1100-eco2-lane,tsc_lane_1100,gds,42.71,0,14.55,0,0,,eco2's lane script on the grade's routed lane in the variant g1100_eco2; the grade's top keeps the views from before it
+g1100-5-eco2,sagunto_tsc_1100,gds,9.7,0,13.9,0,0,,eco2's top script on g1100-5-eco after its setup ECO; 7 cells added
